@@ -61,10 +61,10 @@ place-tile: pdn-tile
 	  --outputs $(TILE)/place.odb $(TILE)/place.def $(TILE)/place.png \
 	  -- $(OPENROAD) flow/stages/place.tcl
 
-abstract-tile: place-tile
+abstract-tile: finish-tile
 	for corner in $(TILE_CORNERS); do \
-	  LEVEL=crux_tile CORNER=$$corner ABSTRACT_SOURCE=place $(STAGE) $(TILE) abstract_$$corner --time-limit 1800 \
-	    --inputs $(OR_LIB) flow/stages/abstract.tcl $(TILE_PHYSICAL) $(TILE)/place.odb \
+	  LEVEL=crux_tile CORNER=$$corner ABSTRACT_SOURCE=final $(STAGE) $(TILE) abstract_$$corner --time-limit 1800 \
+	    --inputs $(OR_LIB) flow/stages/abstract.tcl $(TILE_PHYSICAL) $(TILE)/final.odb $(TILE)/final.spef \
 	    --outputs $(TILE)/crux_tile_$$corner.lib \
 	    -- env CORNER=$$corner $(OPENROAD) flow/stages/abstract.tcl || exit 1; \
 	done
@@ -160,9 +160,7 @@ early-top: synth-top
 	$(SIGNOFF) signoff/crux_ssr.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/early_crux_ssr
 
 # The function checks and the flow share the machine, so they run one after
-# the other to keep each tool's thread count fixed. The four-state check
-# runs and prints its verdict, and is let through only while signoff/pending
-# lists it.
+# the other to keep each tool's thread count fixed.
 ci:
 	$(MAKE) test-model
 	$(MAKE) signoff-ci-top
@@ -172,6 +170,6 @@ ci:
 	$(MAKE) own-checks-tile
 	$(MAKE) synth-top
 	$(MAKE) early-top
-	$(MAKE) xreset || grep -q '^xreset ' signoff/pending
+	$(MAKE) xreset
 
 include flow/backend.mk

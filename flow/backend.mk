@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# backend.mk : crux_tile clock tree, routing, stream-out and sign-off
+# backend.mk : clock tree, routing, stream-out and sign-off of both levels
 # ----------------------------------------------------------------------------
 
-TILE_BACKEND       := $(TILE_PHYSICAL) flow/crux_tile/clock.tcl
+TILE_BACKEND       := $(TILE_PHYSICAL) flow/lib/clock.tcl flow/crux_tile/clock.tcl
 TILE_SIGNOFF       := build/signoff_tile
 
 .PHONY: cts-tile groute-tile route-tile finish-tile gds-tile signoff-tile
@@ -56,3 +56,46 @@ gds-tile: finish-tile
 
 signoff-tile: gds-tile
 	signoff run signoff/crux_tile.toml --out $(TILE_SIGNOFF)
+
+# ---------------------------------------------------------------------------
+# crux_ssr
+# ---------------------------------------------------------------------------
+
+TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
+TOP_SIGNOFF        := build/signoff_top
+
+.PHONY: cts-top groute-top route-top finish-top gds-top signoff-top
+
+cts-top: place-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) cts --time-limit 5400 \
+	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/stages/cts.tcl $(TOP_BACKEND) $(TOP)/place.odb \
+	  --outputs $(TOP)/cts.odb $(TOP)/cts.figures \
+	  -- $(OPENROAD) flow/stages/cts.tcl
+
+groute-top: cts-top
+	LEVEL=crux_ssr ROUTE_STEP=global $(STAGE) $(TOP) groute --time-limit 5400 \
+	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/stages/route.tcl $(TOP_BACKEND) $(TOP)/cts.odb \
+	  --outputs $(TOP)/groute.odb $(TOP)/groute.figures \
+	  -- $(OPENROAD) flow/stages/route.tcl
+
+route-top: groute-top
+	LEVEL=crux_ssr ROUTE_STEP=detailed $(STAGE) $(TOP) route --time-limit 9000 \
+	  --inputs $(OR_LIB) flow/stages/route.tcl $(TOP_BACKEND) $(TOP)/groute.odb \
+	  --outputs $(TOP)/route.odb $(TOP)/route.figures $(TOP)/route.png \
+	  -- $(OPENROAD) flow/stages/route.tcl
+
+finish-top: route-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) finish --time-limit 3600 \
+	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/route.odb \
+	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
+	  -- $(OPENROAD) flow/stages/finish.tcl
+
+gds-top: finish-top gds-tile
+	LEVEL=crux_ssr $(STAGE) $(TOP) gds --time-limit 3600 \
+	  --inputs $(KIT) flow/stages/gds.py $(TOP)/final.def $(TILE)/crux_tile.lef $(TILE)/final.gds \
+	  --outputs $(TOP)/final.gds \
+	  -- $(PYTHON_EXE) flow/stages/gds.py --kit $(KIT) --def $(TOP)/final.def \
+	    --block $(TILE)/crux_tile.lef $(TILE)/final.gds --top crux_ssr --out $(TOP)/final.gds
+
+signoff-top: gds-top
+	signoff run signoff/crux_ssr.toml --out $(TOP_SIGNOFF)

@@ -2,6 +2,7 @@
 # finish.tcl : fill, final database, netlist, parasitics and reports
 # ----------------------------------------------------------------------------
 source flow/lib/openroad.tcl
+source flow/lib/clock.tcl
 source flow/$level/clock.tcl
 
 start_session $cts(corners)

@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--kit", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("LEF", "GDS"),
+                        help="a hardened block's abstract and layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -47,6 +49,7 @@ def main():
     tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
     options = tech.load_layout_options
     lefs = [kit["tech_lef"]] + kit["cell_lefs"] + [kit[f"lef,{macro}"] for macro in macros]
+    lefs += [lef for lef, _ in args.block]
     options.lefdef_config.lef_files = [os.path.realpath(path) for path in lefs]
 
     layout = db.Layout()
@@ -66,6 +69,15 @@ def main():
     for path in layouts:
         print(f"merging {path}")
         layout.read(os.path.realpath(path))
+
+    # A block's layout replaces its empty view. Its standard cells and vias
+    # carry the same names and shapes as the top's, so they are replaced
+    # rather than added to, which would double every shape.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for _, path in args.block:
+        print(f"merging block {path}")
+        layout.read(os.path.realpath(path), block_options)
 
     # Top cell and its tree only
     streamed = db.Layout()

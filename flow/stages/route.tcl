@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/lib/openroad.tcl
 source flow/lib/checks.tcl
+source flow/lib/clock.tcl
 source flow/$level/clock.tcl
 
 set step $::env(ROUTE_STEP)

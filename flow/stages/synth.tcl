@@ -48,6 +48,12 @@ foreach block $design(blocks) {
 }
 yosys proc
 
+# Register arrays are mapped to flops word by word before generic
+# synthesis, which would otherwise merge an array's words into one wide
+# word and give its flops names that the RTL does not have.
+memory_collect
+memory_map
+
 # Mark flops by module before flattening; the attributes survive mapping.
 foreach pattern $scan(skip_modules) {
   setattr -set scan_skip 1 $pattern/t:\$*dff*
@@ -60,7 +66,9 @@ foreach pattern $scan(sync_modules) {
 # Generic synthesis
 # ---------------------------------------------------------------------------
 
-set synth_args [list -top $design(top) -flatten -noabc -extra-map $kit(lcu_map)]
+# State registers keep the RTL's encoding: recoded ones have no partner in
+# the RTL proof, and every register that they feed is then left unproved.
+set synth_args [list -top $design(top) -flatten -noabc -nofsm -extra-map $kit(lcu_map)]
 if {$synth(booth)} {
   lappend synth_args -booth
 }

@@ -332,8 +332,10 @@ module quad_eval (
 
   // Products of 16-bit operands keep 32 bits of their carry-save pair.
   // The right-hand column and the lower row add 16 x ikx and 16 x iky to
-  // the pair instead of taking multipliers of their own.
-  always_comb begin
+  // the pair instead of taking multipliers of their own. The three blocks
+  // that call booth_cs are always @*: Icarus never leaves time 0 on them
+  // as always_comb, and the four-state reset check runs in Icarus.
+  always @* begin
     offset_cs[0] = booth_cs(19'(dx_s), ikx_1, 16, 0);
     offset_cs[1] = booth_cs(19'(dy_s), iky_1, 16, 0);
     far_cs[0]    = csa(offset_cs[0][WIDTH-1:0], offset_cs[0][2*WIDTH-1:WIDTH],
@@ -378,7 +380,7 @@ module quad_eval (
   // -------------------------------------------------------------------------
 
   // Squares and cross terms carry the 4096 of round_shift(v, 13) as bias
-  always_comb begin
+  always @* begin
     for (int i = 0; i < 2; i++) begin
       sqx_cs[i] = booth_cs(19'(ex_4[i]), ex_4[i], 16, 4096);
       sqy_cs[i] = booth_cs(19'(ey_4[i]), ey_4[i], 16, 4096);
@@ -448,7 +450,7 @@ module quad_eval (
   // Stages 7 to 9: conic value and coverage
   // -------------------------------------------------------------------------
 
-  always_comb begin
+  always @* begin
     for (int i = 0; i < 2; i++) begin
       p11_cs[i] = booth_cs({1'b0, exx_6[i]}, c11_s[6], 19, 0);
       p22_cs[i] = booth_cs({1'b0, eyy_6[i]}, c22_s[6], 19, 0);

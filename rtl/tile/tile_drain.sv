@@ -77,8 +77,10 @@ module tile_drain (
     for (int i = 0; i < 2; i++) begin
       logic [31:0] half;
       logic [63:0] attr;
-      half = out_pair[0] ? depth_word[{out_row[0], i[0]}][63:32] : depth_word[{out_row[0], i[0]}][31:0];
-      attr = half[24] ? attr_word[{out_row[0], i[0]}] : 64'd0;
+      logic [63:0] depth;
+      depth = depth_word[{out_row[0], i[0]}];
+      half  = out_pair[0] ? depth[63:32] : depth[31:0];
+      attr  = half[24] ? attr_word[{out_row[0], i[0]}] : 64'd0;
       pixel_word[i] = {19'd0, out_row, tile, out_pair, i[0], attr, half};
     end
   end

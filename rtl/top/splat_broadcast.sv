@@ -59,12 +59,12 @@ module splat_broadcast (
   // Legs
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_pipe <= '0;
-    end
-    else begin
-      for (int t = 0; t < 8; t++) begin
+  for (genvar t = 0; t < 8; t++) begin : g_valid_pipe
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_pipe[t] <= '0;
+      end
+      else begin
         valid_pipe[t] <= {valid_pipe[t][HOPS-2:0], issue & need[t]};
       end
     end

@@ -140,20 +140,18 @@ module splat_cull (
       reach_y_high    <= reach_y_high_next;
       center_drop     <= drop_next;
       center_band_end <= in_band_end;
-      center_carry    <= '{
-        attr : in_attr,
-        zy   : in_zy,
-        zx   : in_zx,
-        zc   : in_zc,
-        det  : in_det,
-        u11  : in_u11,
-        u12  : in_u12,
-        u22  : in_u22,
-        eky  : in_eky,
-        iky  : in_iky,
-        ekx  : in_ekx,
-        ikx  : in_ikx
-      };
+      center_carry.attr <= in_attr;
+      center_carry.zy   <= in_zy;
+      center_carry.zx   <= in_zx;
+      center_carry.zc   <= in_zc;
+      center_carry.det  <= in_det;
+      center_carry.u11  <= in_u11;
+      center_carry.u12  <= in_u12;
+      center_carry.u22  <= in_u22;
+      center_carry.eky  <= in_eky;
+      center_carry.iky  <= in_iky;
+      center_carry.ekx  <= in_ekx;
+      center_carry.ikx  <= in_ikx;
     end
   end
 
