@@ -32,14 +32,22 @@ kit:
 # crux_tile
 # ---------------------------------------------------------------------------
 
+# Flow stages hash the design file without its bench, so that a new test
+# does not rebuild the layout.
+build/%/design_key.json: FORCE
+	python3 flow/lib/design_key.py designs/$*.json $@
+
+.PHONY: FORCE
+FORCE:
+
 TILE               := build/crux_tile
-TILE_SETUP         := flow/crux_tile/setup.tcl designs/crux_tile.json
+TILE_SETUP         := flow/crux_tile/setup.tcl $(TILE)/design_key.json
 TILE_RTL            = $(call design_files,designs/crux_tile.json)
 TILE_SYNTH         := $(TILE)/synth.v $(TILE)/scan_skip.txt $(TILE)/sync_flops.txt
 TILE_PHYSICAL      := $(TILE_SETUP) flow/crux_tile/floorplan.tcl constraints/crux_tile.sdc
 TILE_CORNERS       := slow typical fast
 
-synth-tile: kit
+synth-tile: kit $(TILE)/design_key.json
 	LEVEL=crux_tile $(STAGE) $(TILE) synth --time-limit 3600 \
 	  --inputs $(SYNTH_LIB) $(TILE_SETUP) $(TILE_RTL) \
 	  --outputs $(TILE_SYNTH) -- yosys -c flow/stages/synth.tcl
@@ -74,13 +82,13 @@ abstract-tile: finish-tile
 # ---------------------------------------------------------------------------
 
 TOP                := build/crux_ssr
-TOP_SETUP          := flow/crux_ssr/setup.tcl designs/crux_ssr.json
+TOP_SETUP          := flow/crux_ssr/setup.tcl $(TOP)/design_key.json
 TOP_RTL             = $(call design_files,designs/crux_ssr.json)
 TOP_SYNTH          := $(TOP)/synth.v $(TOP)/scan_skip.txt $(TOP)/sync_flops.txt
 TOP_PHYSICAL       := $(TOP_SETUP) flow/crux_ssr/floorplan.tcl constraints/crux_ssr.sdc
 TILE_VIEWS         := $(TILE)/crux_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/crux_tile_$(corner).lib)
 
-synth-top: kit
+synth-top: kit $(TOP)/design_key.json
 	LEVEL=crux_ssr $(STAGE) $(TOP) synth --time-limit 3600 \
 	  --inputs $(SYNTH_LIB) $(TOP_SETUP) $(TOP_RTL) \
 	  --outputs $(TOP_SYNTH) -- yosys -c flow/stages/synth.tcl
@@ -141,14 +149,19 @@ xreset:
 model:
 	model/murphi/run.sh
 
-own-checks-tile: place-tile
+# The own checks' self-tests show each check failing on bad inputs; CI runs
+# them with the gating check on the synthesized partition.
+own-checks-tile: synth-tile
 	python3 scripts/gating_ratio.py --self-test tests/cases
 	python3 scripts/gating_ratio.py $(TILE)/synth.v
 	python3 scripts/scan_shift.py --self-test tests/cases
-	python3 scripts/scan_shift.py crux_tile
+	python3 scripts/flat_timing.py --self-test tests/cases
+	python3 scripts/idle_power.py --self-test tests/cases
+	python3 scripts/ir_sum.py --self-test tests/cases
+	python3 scripts/no_slvt.py --self-test tests/cases
 
 signoff-ci-top:
-	$(SIGNOFF) signoff/crux_ssr.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_crux_ssr
+	$(SIGNOFF) signoff/crux_ssr.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_crux_ssr
 
 signoff-ci-tile:
 	$(SIGNOFF) signoff/crux_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_crux_tile

@@ -99,3 +99,11 @@ set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_in* scan_en
 set_input_delay  {*}$core_outside -min 0.0          [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0          [get_ports scan_out*]
+
+# A chain may begin on a reg_clk register. Its scan input counts from the
+# core_clk registers' mean arrival, which the crossing bound above does not
+# set aside, and in func the scan enable is held at 0, so the input reaches
+# no reg_clk register there.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports scan_in*] -to [get_clocks reg_clk]
+}

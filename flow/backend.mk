@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 TILE_BACKEND       := $(TILE_PHYSICAL) flow/lib/clock.tcl flow/crux_tile/clock.tcl
-TILE_SIGNOFF       := build/signoff_tile
+TILE_SIGNOFF       := build/signoff/crux_tile
 
 .PHONY: cts-tile groute-tile route-tile finish-tile gds-tile signoff-tile
 
@@ -62,7 +62,7 @@ signoff-tile: gds-tile
 # ---------------------------------------------------------------------------
 
 TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
-TOP_SIGNOFF        := build/signoff_top
+TOP_SIGNOFF        := build/signoff/crux_ssr
 
 .PHONY: cts-top groute-top route-top finish-top gds-top signoff-top
 
@@ -99,3 +99,33 @@ gds-top: finish-top gds-tile
 
 signoff-top: gds-top
 	signoff run signoff/crux_ssr.toml --out $(TOP_SIGNOFF)
+
+# ---------------------------------------------------------------------------
+# Own checks and sign-off
+# ---------------------------------------------------------------------------
+
+# Each check runs whatever the others report, and the target fails at the
+# end if any of them failed.
+OWN_CHECKS := \
+  "python3 scripts/check_floorplan.py --setup flow/crux_tile/setup.tcl --def $(TILE)/place.def --lef build/kit/lef/*.lef" \
+  "python3 scripts/gating_ratio.py $(TILE)/final.odb" \
+  "python3 scripts/gating_ratio.py $(TOP)/final.odb --block $(TILE)/final.odb" \
+  "python3 scripts/scan_shift.py crux_tile" \
+  "python3 scripts/scan_shift.py crux_ssr" \
+  "scripts/xreset_check.sh" \
+  "python3 scripts/flat_timing.py" \
+  "python3 scripts/idle_power.py crux_tile" \
+  "python3 scripts/idle_power.py crux_ssr" \
+  "python3 scripts/idle_power.py die" \
+  "python3 scripts/ir_sum.py" \
+  "python3 scripts/no_slvt.py"
+
+.PHONY: own-checks signoff
+
+own-checks: gds-tile gds-top
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; bash -c "$$check" || { echo "FAILED: $$check"; failed=1; }; \
+	done; exit $$failed
+
+signoff: signoff-tile signoff-top
+	$(MAKE) own-checks
