@@ -24,6 +24,10 @@ specification.
 The process is ASAP7 with RVT and LVT cells only. No SLVT library, view or
 cell is used at any stage.
 
+The RTL of both levels is frozen from commit 2937603 on. A later change to
+it needs a reason from a report, a review finding or a failing test, and is
+listed with that reason in the run records.
+
 1.1 Levels, clocks and modes
 ----------------------------
 
