@@ -164,7 +164,7 @@ signoff-ci-top:
 	$(SIGNOFF) signoff/crux_ssr.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_crux_ssr
 
 signoff-ci-tile:
-	$(SIGNOFF) signoff/crux_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_crux_tile
+	$(SIGNOFF) signoff/crux_tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_crux_tile
 
 early-tile: place-tile
 	$(SIGNOFF) signoff/crux_tile.toml --early $(TILE)/place.odb --out $(SIGNOFF_OUT)/early_crux_tile

@@ -63,6 +63,7 @@
       "+test=first_band",
       "+test=done_stale",
       "+test=beats",
+      "+test=shapes",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_resets"

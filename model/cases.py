@@ -115,6 +115,15 @@ class Camera:
         band.draw(record)
         return {(x, y) for x, y, _ in band.written()}
 
+    def depths(self, surfel):
+        """Depth of each band pixel the surfel covers when drawn alone."""
+        record = self.record(surfel)[0]
+        if record is None:
+            return {}
+        band = model.Band()
+        band.draw(record)
+        return {(x, y): band.depth[y][x] for x, y, _ in band.written()}
+
 
 
 # -- Case --------------------------------------------------------------------

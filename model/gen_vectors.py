@@ -16,7 +16,8 @@ CASES_DIR   = os.path.join(ROOT_DIR, "tests", "cases")
 VECTORS_DIR = os.path.join(ROOT_DIR, "tb", "vectors")
 
 CASES = ("basic", "workload", "backpressure", "bands", "idle_tiles",
-         "first_band", "done_stale", "beats", "resets", "shapes")
+         "first_band", "done_stale", "beats", "resets", "shapes", "forwarding",
+         "booth_edges", "saturation")
 
 # Stimulus opcodes
 OP_END         = 0x00

@@ -26,6 +26,9 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 8     crux_tile   glob. route  +40.3     0         +6.0       0          55,119    --    7,426        ``crux_tile_backend_02.rst``
 9     crux_tile   routed       +50.4     0         -2.2       0          --        0     --           ``crux_tile_backend_03.rst``
 10    crux_tile   sign-off     +10.4     0         +0.5       0          55,119    0     7,426        ``crux_tile_backend_04.rst``
+11    crux_tile   clock tree   +35.4     0         +5.9       --         53,980    --    7,330        ``crux_tile_backend_05.rst``
+12    crux_tile   clock tree   +14.6     0         +5.9       --         53,345    --    7,266        ``crux_tile_backend_05.rst``
+13    crux_tile   sign-off     +34.0     0         +4.1       0          56,330    0     7,544        ``crux_tile_backend_05.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own

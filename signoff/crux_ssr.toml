@@ -5,6 +5,10 @@
 include = "signoff/crux_ssr.limits.toml"
 design = "designs/crux_ssr.json"
 
+# The top holds eight partitions and 460,000 cells in all, so every tool
+# gets three times its time-out.
+patience = 3
+
 [files]
 synth = "build/crux_ssr/synth.v"
 odb = "build/crux_ssr/final.odb"
@@ -35,6 +39,7 @@ name = "crux_tile"
 lef = "build/crux_tile/crux_tile.lef"
 gds = "build/crux_tile/final.gds"
 lib = { slow = "build/crux_tile/crux_tile_slow.lib", typical = "build/crux_tile/crux_tile_typical.lib", fast = "build/crux_tile/crux_tile_fast.lib" }
+report = "build/signoff/crux_tile/report.json"
 
 # Power
 #
@@ -282,3 +287,30 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 modes = ["shift"]
 reason = "held at 1 through the shift mode by case analysis"
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "quad_eval"
+text = ["above = round ?", "below = round ?", "shx_s[1] <= (ekx < 4'd11)", "shy_s[1] <= (eky < 4'd11)"]
+reason = "the cull drops kx or ky below 16, so ekx and eky are at most 10, the shift is at least 1 and round is always 1"
+
+[[coverage.exclude]]
+module = "quad_eval"
+text = ["(z_7[p] > 26'sh0FF_FFFE)"]
+reason = "z0 is at most 32767 x 64 and the two plane terms add at most 2 x 2^30 / 512, so z_7 stays below 6.3 million"
+
+[[coverage.exclude]]
+module = "tile_ctrl"
+text = ["state_next = SWEEP"]
+reason = "state resets to SWEEP and every transition names a state_t code, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "setup_multiplier"
+text = ["shift_effective = shift_difference[5]"]
+reason = "products with an exponent shift by 14 or 16 against reciprocal exponents of 0 to 14, or by 13 against square-root exponents of 0 or less, so the difference is never negative"
+
+[[coverage.exclude]]
+module = "setup_schedule_pkg"
+text = ["(input int index)"]
+reason = "functions of a constant index, called only for localparams and generate conditions, so they run at elaboration and never in simulation"

@@ -117,6 +117,7 @@ module crux_ssr_tb;
 
   string        test_name;
   string        case_name;
+  string        later_cases [$];
   int           seed;
   real          period_ns;
   longint       core_half_ps;
@@ -163,6 +164,7 @@ module crux_ssr_tb;
   int           exp_ptr;
   int           bands_drained;
   int           bands_since_reset;
+  int           bands_before_case;
   longint       pixel_beats;
   bit           hold_pending;
   logic [255:0] held_data;
@@ -903,9 +905,9 @@ module crux_ssr_tb;
 
   task automatic final_checks();
     read_status("STATUS at end");
-    if (bands_since_reset != case_bands && test_name != "basic")
-      fail($sformatf("%0d bands drained since the last core reset, the case has %0d",
-                     bands_since_reset, case_bands));
+    if (bands_since_reset != bands_before_case + case_bands && test_name != "basic")
+      fail($sformatf("%0d bands drained since the last core reset, the cases so far have %0d",
+                     bands_since_reset, bands_before_case + case_bands));
   endtask
 
   // Registers after a core reset: the staged set is cleared except where a
@@ -960,6 +962,13 @@ module crux_ssr_tb;
   task automatic run_plain();
     run_case_to_end();
     final_checks();
+    foreach (later_cases[i]) begin
+      bands_before_case += case_bands;
+      case_name = later_cases[i];
+      load_vectors();
+      run_case_to_end();
+      final_checks();
+    end
   endtask
 
   task automatic run_basic();
@@ -1341,6 +1350,7 @@ module crux_ssr_tb;
     exp_ptr           = 0;
     bands_drained     = 0;
     bands_since_reset = 0;
+    bands_before_case = 0;
     pixel_beats       = 0;
     hold_pending      = 0;
     held_data         = '0;
@@ -1393,9 +1403,14 @@ module crux_ssr_tb;
     foreach (rng[i]) if (rng[i] == 0) rng[i] = 32'h1;
 
     case (test_name)
-      "basic", "workload", "backpressure", "bands", "idle_tiles", "first_band", "done_stale", "beats",
-      "shapes":
+      "basic", "workload", "backpressure", "bands", "idle_tiles", "first_band", "done_stale", "beats":
         case_name = test_name;
+      // Both designs already list twelve runs, the most a bench may have, so
+      // further cases follow shapes within its run.
+      "shapes": begin
+        case_name   = test_name;
+        later_cases = '{"forwarding", "booth_edges", "saturation"};
+      end
       "core_reset", "reg_reset", "both_resets":
         case_name = "resets";
       default: begin
