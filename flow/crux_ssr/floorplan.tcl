@@ -113,8 +113,11 @@ proc port_names {patterns} {
 }
 
 # Surfel pins on the west edge and pixel pins on the east edge, both within
-# the spine; the rest on the south edge around the channel between columns
-# 1 and 2.
+# the spine. The rest stand on the south edge in the channels between tile
+# columns, where their wires climb to the spine: scan inputs in the first
+# channel, the register port, clocks, resets and test pins in the second,
+# and scan outputs in the third. Under a tile they could rise only on M7,
+# and the first global route overflowed there by 44,000.
 proc level_pins {} {
   global fp
   set master [tile_master]
@@ -122,14 +125,15 @@ proc level_pins {} {
   set tile_y [microns [$master getHeight]]
   set spine_low  [expr {$fp(edge_y) + $tile_y}]
   set spine_high [expr {$spine_low + $fp(spine)}]
-  set channel_middle [expr {$fp(edge_x) + 2 * $tile_x + 1.5 * $fp(channel)}]
-  set south_low  [expr {$channel_middle - $fp(south_pin_span) / 2}]
-  set south_high [expr {$channel_middle + $fp(south_pin_span) / 2}]
 
   set_io_pin_constraint -pin_names [port_names {surfel_*}] -region left:$spine_low-$spine_high
   set_io_pin_constraint -pin_names [port_names {pixel_*}] -region right:$spine_low-$spine_high
-  set_io_pin_constraint -pin_names [port_names {reg_* core_* test_mode scan_*}] \
-    -region bottom:$south_low-$south_high
+  set groups [list {scan_in*} {reg_* core_* test_mode scan_en} {scan_out*}]
+  foreach patterns $groups channel {0 1 2} {
+    set low  [expr {$fp(edge_x) + ($channel + 1) * $tile_x + $channel * $fp(channel) + 1.0}]
+    set high [expr {$low + $fp(channel) - 2.0}]
+    set_io_pin_constraint -pin_names [port_names $patterns] -region bottom:$low-$high
+  }
   place_pins -hor_layers $fp(pin_layer_other) -ver_layers $fp(pin_layer) \
     -min_distance 2 -min_distance_in_tracks
 }

@@ -50,7 +50,6 @@ set fp(core_margin)      1.08
 set fp(site)             asap7sc7p5t
 set fp(pin_layer)        M5
 set fp(pin_layer_other)  M4
-set fp(south_pin_span)   120.0
 set fp(macro_halo)       1.0
 set fp(tap_distance)     25
 set fp(tap_halo)         {1.0 1.0}
@@ -77,6 +76,10 @@ set route(min_layer)      M2
 set route(max_layer)      M7
 set route(min_clk_layer)  M4
 set route(supply_layer)   M9
+
+# With 0.25 the spine's horizontal layers overflowed by 28,000 at the first
+# global route; with 0.10 by 7,300, while the whole die used 19%.
+set route(adjustment)     0.10
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -90,6 +90,7 @@ set route(min_layer)      M2
 set route(max_layer)      M6
 set route(min_clk_layer)  M4
 set route(supply_layer)   M6
+set route(adjustment)     0.25
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -18,7 +18,7 @@ if {$step eq "global"} {
   set_dont_use $synth(dont_use)
   read_built_constraints -placement
   set_layers
-  set_global_routing_layer_adjustment $route(min_layer)-$route(max_layer) 0.25
+  set_global_routing_layer_adjustment $route(min_layer)-$route(max_layer) $route(adjustment)
   pin_access
   global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 50 -verbose
   estimate_parasitics -global_routing
