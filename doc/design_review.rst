@@ -84,16 +84,20 @@ R3    ``idle_tiles``, ``core_reset`` and ``both_resets`` pass with the assertion
       ``tile_messages`` passes and fails on a late record start term
 R4    ``backpressure`` passes with the assertion on; ``tile_messages`` fails on
       unpadded pull paths and passes as specified
-R5    not run; the partition's own ir run is part of its full sign-off run
-R6    ``first_band`` passes; gate-level runs not yet judged
+R5    the partition's ir check passes at 0.26% of its 0.8% share (run 13); the top's
+      ir run and the sum of both levels (``scripts/ir_sum.py``) are not run yet
+R6    ``first_band`` passes, and so does every gate-level run of the partition's
+      sign-off (run 13, gatesim)
 R7    the partition's scan shift simulation passes on all eight chains; the
       floorplan check fails on its case with a tied test enable
-R8    not run; the top has been placed (run 6), not routed
+R8    open: the top's first global route overflowed by 77,699 (run 14), mostly
+      under the south pins; with the pins in the channels the first pass gave
+      15,083, in the spine's middle and at the south partitions' pin rows (run 15)
 R9    not run; the top's configuration loads each partition with its own run's
       power, 42.6 mW in the partition's first full run (run 10)
 R10   ``done_stale`` passes; ``tile_messages`` fails on a done held to the drain's end
 R11   ``beats`` passes, including a core reset between the two beats
-R12   not run, as R8
+R12   open, as R8
 ====  ================================================================================
 
 3 Cases found sound

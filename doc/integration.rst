@@ -15,9 +15,7 @@ interface document (Crux-SSR interface).
 =======
 
 The views below are built by make from a clean checkout and are never
-committed. The partition's views exist now. The top's are built by the top's
-clock, routing and finishing stages, which are not yet written, so the table
-marks them as open.
+committed.
 
 ==================  =====================================================  ==============================
 View                File                                                   Make target
@@ -28,15 +26,16 @@ Partition SPEF      build/crux_tile/final.spef                             ``fin
 Partition LEF       build/crux_tile/crux_tile.lef                          ``abstract-tile``
 Partition Liberty   build/crux_tile/crux_tile_{slow,typical,fast}.lib      ``abstract-tile``
 SDC                 constraints/crux_ssr.sdc, crux_tile.sdc                committed, mode by variable
-Top views           build/crux_ssr/                                        open
+Top GDS             build/crux_ssr/final.gds                               ``gds-top``
+Top netlist         build/crux_ssr/final.v                                 ``finish-top``
+Top SPEF            build/crux_ssr/final.spef                              ``finish-top``
 ==================  =====================================================  ==============================
 
 The SDC files select the mode from the variable ``SIGNOFF_MODE`` (func or
 shift). Each Liberty view is written in a session with only its own corner
 loaded and from an SDC without a driving cell, so that the clock port's
-driver is not counted into every arc. The partition's Liberty views are
-still written from the placed database, so their clock latency is an
-estimate until they are written from the routed one.
+driver is not counted into every arc. The partition's views are written
+from its routed database with its extracted parasitics.
 
 2 Clocks and resets
 ===================

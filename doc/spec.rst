@@ -479,9 +479,10 @@ partition's ports face the spine. Column c (0 to 3, west to east) holds tile
 2c in the north row and tile 2c+1 in the south row, so band x increases from
 west to east with the drain. Channels between partitions and at the die edges
 are 12 um or less. The surfel pins are on the west edge within the spine, the
-pixel pins on the east edge within the spine, and the register port, clocks,
-resets, test and scan pins on the south edge near the channel between columns
-1 and 2. The top routes signals on M2 to M7 and its supply on M8 and M9. M7,
+pixel pins on the east edge within the spine, and the rest on the south edge
+within the channels between columns: the scan inputs between columns 0 and 1,
+the register port, clocks, resets and test pins between columns 1 and 2, and
+the scan outputs between columns 2 and 3. The top routes signals on M2 to M7 and its supply on M8 and M9. M7,
 which is vertical, is the only signal layer over the partitions.
 
 The spine's first estimate is 60 um. West of the centre it carries about 900
@@ -495,7 +496,8 @@ derated capacity of M4 and M6. The die's first estimate is 712 x 238 um.
 The core clock enters on the south edge in the channel between columns 1 and
 2 and rises to the root gates at the spine centre. The top's clock tree
 balances the partitions' clock pins against their internal insertion delay,
-as their timing views state it, so that the skew over all core-domain
+as their timing views state it, and delay cells ahead of early leaves then
+balance the gated branches against the free ones, so that the skew over all core-domain
 registers through the hierarchy is 100 ps or less. This is measured by the
 project's flat timing script.
 

@@ -12,58 +12,72 @@ ASAP7 with RVT and LVT cells only.
 
 ![crux_tile routed](runs/crux_tile_route.png)
 
-**The design is not signed off.** Both levels are synthesized and placed at
-1.176 ns, and the partition is routed. The top's clock tree, routing and GDS
-and the full sign-off runs of both levels are still open. Every miss of the
-checks that have run is listed in `signoff/pending`.
+**The design is not signed off.** Both levels are implemented at 1.176 ns
+on ASAP7 RVT and LVT cells. The partition is routed, streamed out and
+through its full sign-off run, which is OPEN on two items. The top is being
+taken through routing (run 15); its full sign-off run, and the flat-timing,
+top scan, idle-power and IR-sum checks that read it, are not done yet.
+Every open item is listed in `signoff/pending`, and the runs are recorded
+in `runs/`.
 
 ## Targets and results
 
+Figures are sign-off's unless a script is named. Run numbers refer to
+`runs/runs.rst`; run 13 was built from commit 9376822 (RTL of 2937603).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed tile | 1,176 ps, WNS >= -60 ps | +93 ps | run 4 |
-| Core clock, slow corner, placed top | 1,176 ps, WNS >= -60 ps | +0.5 ps | run 6 |
-| Partition setup and hold at sign-off, routed | 0 or more | +10.4 ps, +0.5 ps | run 10 |
-| Partition static drop | 0.8% | 0.49% | run 10 |
-| Partition clock-pin slew at TT | 60 ps | 88.0 ps (24 pins over) | run 10 |
-| Partition DRC and LVS | clean | clean | run 10 |
+| Partition setup and hold, SS/FF, 5% OCV | 0 or more | +34.0 ps, +4.1 ps | run 13 |
+| Partition clock-pin slew at TT | 60 ps | 76.0 ps on 5 of 6,241 pins (open) | run 13 |
+| Partition static drop | 0.8% (share of 2.5%) | 0.26% | run 13 |
+| Partition DRC, LVS, equivalence | clean | clean | run 13 |
+| Partition rtl proof | pass | open, see `signoff/pending` | run 13 |
+| Partition idle standard-cell power | 15% of full load | 2.20% (0.036 of 1.656 mW) | run 13, `scripts/idle_power.py` |
+| Flops behind clock gates, partition | 90% | 95.6% | run 13, `scripts/gating_ratio.py` |
+| Partition scan shift | 8 chains | 8 of 8 shift | run 13, `scripts/scan_shift.py` |
+| Mutants, partition all/control | 85% / 70% | 90% / 90% | run 13 |
+| Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
-| No SLVT instance | none | none in either synthesized netlist | floorplan check |
-| Flops behind clock gates | 90% or more | 95.5% (tile), 99.5% (top with tiles) | `scripts/gating_ratio.py` |
-| Partition cells | 24,000 (estimate), 48,000 (ceiling) | 49,841 synthesized | run 3 |
-| Top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 50,316 synthesized (buffers aside) | run 6 |
+| Top setup after the clock tree | 0 or more | -204 ps on 19 endpoints (scan inputs into tiles, func) | run 15 |
+| Skew through the hierarchy | 100 ps | not measured yet; partition alone spreads 124 ps | run 13 |
+| No SLVT instance | none | none in any netlist or database so far | `scripts/no_slvt.py` |
+| Partition cells | 24,000 estimate, 48,000 ceiling | 50,396 synthesized, 45,332 logic | run 13 |
+| Top's own cells | 18,000 estimate, 36,000 ceiling | 54,711 synthesized, 50,020 logic | run 15 |
 
 ## Size and multiplier count
 
 `MULTIPLIERS` is 6. The cell count is set by the partitions: each holds
-49,841 synthesized cells (run 3), about twice the plan's estimate, because the
-exact pixel arithmetic needs 22 products per quad at one quad per cycle. The
-top's own logic is 50,316 synthesized cells (run 6), of which the setup engine
-is about half. The placed design holds 8 x 49,951 + 64,421 = 464,029 cells
-against the 210,000 planned. Going from six to four multipliers would remove
-less than 1% of that and raise the surfel interval from 12 to 18 cycles, against
-the specification's limit of 12, so six were kept.
+50,396 synthesized cells (run 13), about twice the plan's estimate, because
+the exact pixel arithmetic needs 22 products per quad at one quad per cycle.
+The top's own logic is 54,711 synthesized cells, of which the setup engine
+is about half. The placed design holds about 8 x 50,500 + 64,400 = 468,000
+cells against the 210,000 planned. Going from six to four multipliers would
+remove less than 1% of that and raise the surfel interval from 12 to 18
+cycles, against the specification's limit of 12, so six were kept.
 
 | Level | Synthesized cells | Placed cells | Plan |
 |---|---|---|---|
-| `crux_tile` (each of 8) | 49,841 | 49,951 | 24,000 |
-| `crux_ssr` own logic | 50,316 (buffers and ties aside) | 64,421 | 18,000 |
+| `crux_tile` (each of 8) | 50,396 | 50,542 | 24,000 |
+| `crux_ssr` own logic | 54,711 | 64,408 | 18,000 |
 
 ## Use
 
 The tools needed are Yosys with read_slang, OpenROAD, Verilator, Icarus,
-KLayout, Python 3 and the installed sign-off command `signoff`. The ASAP7
-platform is read where it is installed (`$FLOW_HOME/platforms/asap7`), and
-`make kit` builds a run-time view of it without any SLVT library, LEF or GDS.
+KLayout, Python 3 and the installed sign-off command `signoff`, which is the
+project's sign-off; only its SIGNOFF PASS counts. The ASAP7 platform is read
+where it is installed (`$FLOW_HOME/platforms/asap7`), and `make kit` builds
+a run-time view of it without any SLVT library, LEF or GDS.
 
 The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`
-on the top and `--only lock,design,bench` on the partition, the partition's
-flow through placement with the floorplan, scan and gating checks, and
-`signoff run --early` on both levels.
+It runs the model's unit tests, `signoff run --only
+lock,design,bench,mutants,coverage` on the top and `--only
+lock,design,bench,coverage` on the partition, the partition's flow through
+placement with the floorplan check, the self-tests of every own check (each
+shown failing on bad inputs), the gating check, `signoff run --early` on
+both levels and the four-state reset check in Icarus.
 
 | Command | Result |
 |---|---|
@@ -71,8 +85,24 @@ flow through placement with the floorplan, scan and gating checks, and
 | `make vectors` | regenerates `tb/vectors/` from `tests/cases/` with the model |
 | `make model` | the two Murphi models (outside CI, needs the Debian package rumur) |
 | `make place-tile`, `make place-top` | each level through placement |
-| `make route-tile`, `make gds-tile`, `make signoff-tile` | the partition's clock tree, routing, GDS and full sign-off run |
-| `make xreset` | the four-state reset check in Icarus (open, see `signoff/pending`) |
+| `make gds-tile`, `make gds-top` | each level through its clock tree, routing, fill and GDS |
+| `make signoff-tile`, `make signoff-top` | the full sign-off run of each level |
+| `make own-checks` | floorplan, gating, scan shift at both levels, four-state reset, flat timing, idle power, IR sum and SLVT checks |
+| `make signoff` | everything above from a clean checkout |
+| `make xreset` | the four-state reset check in Icarus |
+
+The project's own checks cover what `signoff` does not measure: scan shift
+through every chain (`scripts/scan_shift.py`), the four-state reset check
+(`scripts/xreset_check.sh`), flat timing and skew across the hierarchy
+(`scripts/flat_timing.py`), idle power (`scripts/idle_power.py`), the sum of
+both levels' static drops (`scripts/ir_sum.py`), flops behind clock gates
+(`scripts/gating_ratio.py`), the floorplan rules (`scripts/check_floorplan.py`)
+and SLVT cells (`scripts/no_slvt.py`).
+
+## RTL freeze
+
+The RTL is frozen from commit 2937603. A later RTL change needs a reason
+from a report, a review finding or a failing test.
 
 ## Documents
 
