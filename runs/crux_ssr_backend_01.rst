@@ -84,3 +84,33 @@ After the tree, hold (ps)        --           -10.4
 Cells                            64,421       80,343
 Global route overflow            --           77,699 (first pass)
 ===============================  ===========  ============
+
+Run 15
+------
+
+With the pins in the channels, placement came out at -167.8 ps (the
+register port's read path across the die, reg_clk to core_clk, bounded by
+one core period) and the tree at -204.2 ps on 19 endpoints, the func-mode
+paths from scan inputs at the west channel to the scan inputs of the far
+partitions::
+
+    balance: 14606 sinks on 1159 nets, 1141.5 to 1369.1 ps, target 1266.5 ps
+    balance: 1501 delay cells on 890 nets
+    [INFO RSZ-0032] Inserted 10241 hold buffers.
+    cts        cells  78827  cell_um2  11869.6  ...  wns_ps  -204.2  tns_ps   -1617.9
+    worst slack min -3.9
+
+A scratch global route of this tree, with no extra iterations, reported
+15,083 of overflow (from 77,699): 7,217 horizontal in the spine's middle
+over the setup engine, and the vertical rest along the row where the south
+partitions' pins meet the spine. The flow's global route then ran its 50
+extra iterations twice over in an hour without clearing it, and was
+stopped. The route settings are now per level (route(adjustment),
+route(congestion_iterations), route(allow_congestion)). The top's global
+route is accepted after 10 iterations with its overflow, and detailed
+routing is left to settle it, against the usual rule, so that the first
+pass reaches a GDS. The fix that the map calls for is a sparser spine
+middle and more room at the south pin rows, at placement.
+
+The stamps of the stages ahead of global route were carried over, since
+the route settings do not reach them.

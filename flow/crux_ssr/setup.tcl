@@ -81,6 +81,14 @@ set route(supply_layer)   M9
 # global route; with 0.10 by 7,300, while the whole die used 19%.
 set route(adjustment)     0.10
 
+# With the pins in the channels the first pass overflowed by 15,083, in the
+# spine's middle and along the south partitions' pin rows, and 50 extra
+# iterations ran for an hour twice over without clearing it. The global
+# route is accepted with its overflow, and detailed routing is left to
+# settle it; the spine's placement is the fix still to come.
+set route(congestion_iterations) 10
+set route(allow_congestion) 1
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

@@ -91,6 +91,8 @@ set route(max_layer)      M6
 set route(min_clk_layer)  M4
 set route(supply_layer)   M6
 set route(adjustment)     0.25
+set route(congestion_iterations) 50
+set route(allow_congestion) 0
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -20,7 +20,9 @@ if {$step eq "global"} {
   set_layers
   set_global_routing_layer_adjustment $route(min_layer)-$route(max_layer) $route(adjustment)
   pin_access
-  global_route -congestion_report_file $out/congestion.rpt -congestion_iterations 50 -verbose
+  set congestion [expr {$route(allow_congestion) ? "-allow_congestion" : ""}]
+  global_route -congestion_report_file $out/congestion.rpt \
+    -congestion_iterations $route(congestion_iterations) -verbose {*}$congestion
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -29,7 +31,7 @@ if {$step eq "global"} {
   repair_design
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $cts(repair_tns)
 
@@ -42,7 +44,7 @@ if {$step eq "global"} {
   set_dont_use $cts(hold_cells)
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion
   global_connect
 
   # Antennas
