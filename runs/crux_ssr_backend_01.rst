@@ -114,3 +114,42 @@ middle and more room at the south pin rows, at placement.
 
 The stamps of the stages ahead of global route were carried over, since
 the route settings do not reach them.
+
+Own checks on run 15's tree
+---------------------------
+
+With the top not routed, the top scan shift and the flat timing were run
+on a netlist and a SPEF written from run 15's tree database (the SPEF is
+OpenROAD's placement estimate, not an extraction), with the partition's
+routed netlist and extracted SPEF in each copy. These figures are
+estimates and do not stand for sign-off.
+
+``scripts/scan_shift.py crux_ssr build/top_trial/est/cts.v`` shifted all
+68 chains (three of 4,867 and 4,868 flops at the top, one of 69 on
+reg_clk, and 64 of 780 and 781 in the partitions)::
+
+    scan_shift crux_ssr: 68 of 68 chains shift, PASS
+
+``scripts/flat_timing.py`` on the same inputs (15 min for four runs)::
+
+    flat_timing: 4 runs in 950 s, FAIL: hold in func slow, func fast, shift slow, shift fast,
+      setup in func slow, skew registers in func slow, func fast, shift slow, shift fast
+
+=======================  ============  ============  ============  ============
+Flat, estimated top      func slow     func fast     shift slow    shift fast
+=======================  ============  ============  ============  ============
+Setup WNS (ps)           -275.6 (269)  +36.9         +5,480.3      +6,084.2
+Hold WNS (ps)            -61.9 (8)     -38.3 (261)   -61.9 (8)     -38.3 (261)
+Register clock spread    305.2         201.8         305.2         201.8
+SRAM clock spread        93.3          74.7          93.3          74.7
+=======================  ============  ============  ============  ============
+
+At the slow corner the top's registers arrive from 1,099 to 1,386 ps and
+the partitions' from 951 to 1,292 ps: the balancing step's target (the
+90th percentile) left the partitions about 100 ps early, and the
+partitions' own spread is 124 ps. The worst setup paths are the func-mode
+scan inputs into the far partitions, and the hold misses are at the
+surfel ingress, both on estimated parasitics.
+
+The RUDY map of run 15's tree (runs/crux_ssr_cts_rudy.png) shows the
+congestion in the spine west of the centre, where the setup engine sits.

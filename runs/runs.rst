@@ -29,6 +29,8 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 11    crux_tile   clock tree   +35.4     0         +5.9       --         53,980    --    7,330        ``crux_tile_backend_05.rst``
 12    crux_tile   clock tree   +14.6     0         +5.9       --         53,345    --    7,266        ``crux_tile_backend_05.rst``
 13    crux_tile   sign-off     +34.0     0         +4.1       0          56,330    0     7,544        ``crux_tile_backend_05.rst``
+14    crux_ssr    glob. route  -37.0     -146.1    -10.4      77,699     80,343    --    12,023       ``crux_ssr_backend_01.rst``
+15    crux_ssr    glob. route  -204.2    -1,617.9  -3.9       15,083     78,827    --    11,870       ``crux_ssr_backend_01.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -37,8 +39,12 @@ second global route with a 15 ps hold margin. Run 10's full sign-off run
 failed on clock-pin slew, mutants, the rtl proof, constant outputs and the
 missing record row, which ``signoff/pending`` lists.
 
-Runs 3, 4 and 7 to 10 used the partition RTL of commit d2c3e1f, which has
-not changed since. Run 6 used the top RTL of commit b16bacf.
+Runs 3, 4 and 7 to 10 used the partition RTL of commit d2c3e1f, and run 6
+the top RTL of commit b16bacf. Runs 11 to 15 used the RTL of commit
+2937603, from which the RTL is frozen; runs 11 and 12 were stopped when the
+synthesis script changed under them. Runs 14 and 15 reached the clock tree
+and a global route that did not converge: their figures are the tree's, and
+the overflow is the first global pass's. Neither is routed.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.

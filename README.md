@@ -14,11 +14,13 @@ ASAP7 with RVT and LVT cells only.
 
 **The design is not signed off.** Both levels are implemented at 1.176 ns
 on ASAP7 RVT and LVT cells. The partition is routed, streamed out and
-through its full sign-off run, which is OPEN on two items. The top is being
-taken through routing (run 15); its full sign-off run, and the flat-timing,
-top scan, idle-power and IR-sum checks that read it, are not done yet.
-Every open item is listed in `signoff/pending`, and the runs are recorded
-in `runs/`.
+through its full sign-off run, which is OPEN on two items (clock-pin slew on
+5 pins and the rtl proof). The top has its clock tree (run 15), but its
+global route does not converge, so it has no routed database, GDS or full
+sign-off run yet, and its flat timing, skew and scan checks were run on the
+tree's netlist with estimated parasitics only. Every open item is listed in
+`signoff/pending`, and the runs are recorded in `runs/`. The top's
+estimated congestion after the tree is in `runs/crux_ssr_cts_rudy.png`.
 
 ## Targets and results
 
@@ -39,7 +41,10 @@ Figures are sign-off's unless a script is named. Run numbers refer to
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
 | Top setup after the clock tree | 0 or more | -204 ps on 19 endpoints (scan inputs into tiles, func) | run 15 |
-| Skew through the hierarchy | 100 ps | not measured yet; partition alone spreads 124 ps | run 13 |
+| Top global route | no overflow | 15,083 at the first pass, not cleared | run 15 |
+| Skew through the hierarchy | 100 ps | 305 ps at SS, 202 ps at FF (estimate, unrouted top) | run 15, `scripts/flat_timing.py` |
+| Flat setup and hold, both levels | 0 or more | -275.6 ps setup (func SS), -61.9 ps hold (estimate) | run 15, `scripts/flat_timing.py` |
+| Top scan shift | 68 chains | 68 of 68 shift (tree netlist, not routed) | run 15, `scripts/scan_shift.py` |
 | No SLVT instance | none | none in any netlist or database so far | `scripts/no_slvt.py` |
 | Partition cells | 24,000 estimate, 48,000 ceiling | 50,396 synthesized, 45,332 logic | run 13 |
 | Top's own cells | 18,000 estimate, 36,000 ceiling | 54,711 synthesized, 50,020 logic | run 15 |
@@ -98,6 +103,20 @@ through every chain (`scripts/scan_shift.py`), the four-state reset check
 both levels' static drops (`scripts/ir_sum.py`), flops behind clock gates
 (`scripts/gating_ratio.py`), the floorplan rules (`scripts/check_floorplan.py`)
 and SLVT cells (`scripts/no_slvt.py`).
+
+## Known weaknesses
+
+- With the reset synchronizer's shortest pulse, the top's sweep-done flag
+  may see the partitions' busy levels from before their own reset arrives.
+  This was found by reasoning and is not tested: the bench's resets are
+  40 ns long.
+- Six of the top draw's surviving mutants (13, 21, 92, 93, 104, 109) have
+  not been analysed; the top's draw passes at 26 of 30 against 26 needed.
+- The flat timing reuses one partition extraction for all eight copies, so
+  coupling between the top's M7 wires and the partitions' wiring is not
+  modelled.
+- The idle-power figure comes from a zero-delay, two-state simulation, so
+  glitch power is left out.
 
 ## RTL freeze
 
