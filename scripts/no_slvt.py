@@ -102,8 +102,8 @@ def default_inputs():
         found = []
         for pattern in PATTERNS:
             matches = sorted(glob.glob(os.path.join(ROOT, "build", level, pattern)))
-            if not matches:
-                notes.append(f"build/{level}/{pattern} not built yet")
+            if not matches and "*" not in pattern:
+                raise InputError(f"build/{level}/{pattern} is not built")
             found += matches
         if not found:
             raise InputError(f"no netlist or database of {level} under build/{level}")

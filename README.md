@@ -36,6 +36,7 @@ Figures are sign-off's unless a script is named. Run numbers refer to
 | Partition rtl proof | pass | open, see `signoff/pending` | run 13 |
 | Partition idle standard-cell power | 15% of full load | 2.20% (0.036 of 1.656 mW) | run 13, `scripts/idle_power.py` |
 | Flops behind clock gates, partition | 90% | 95.6% | run 13, `scripts/gating_ratio.py` |
+| Flops behind clock gates, whole design | 90% | 99.6% (426 gates at the top) | runs 13 and 15, `scripts/gating_ratio.py` |
 | Partition scan shift | 8 chains | 8 of 8 shift | run 13, `scripts/scan_shift.py` |
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 13 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
@@ -45,7 +46,7 @@ Figures are sign-off's unless a script is named. Run numbers refer to
 | Skew through the hierarchy | 100 ps | 305 ps at SS, 202 ps at FF (estimate, unrouted top) | run 15, `scripts/flat_timing.py` |
 | Flat setup and hold, both levels | 0 or more | -275.6 ps setup (func SS), -61.9 ps hold (estimate) | run 15, `scripts/flat_timing.py` |
 | Top scan shift | 68 chains | 68 of 68 shift (tree netlist, not routed) | run 15, `scripts/scan_shift.py` |
-| No SLVT instance | none | none in any netlist or database so far | `scripts/no_slvt.py` |
+| No SLVT instance | none | none in the 14 netlists and databases built (the top's final netlist is not) | `scripts/no_slvt.py` |
 | Partition cells | 24,000 estimate, 48,000 ceiling | 50,396 synthesized, 45,332 logic | run 13 |
 | Top's own cells | 18,000 estimate, 36,000 ceiling | 54,711 synthesized, 50,020 logic | run 15 |
 
