@@ -64,13 +64,19 @@ signoff-tile: gds-tile
 TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
 TOP_SIGNOFF        := build/signoff/crux_ssr
 
-.PHONY: cts-top groute-top route-top finish-top gds-top signoff-top
+.PHONY: cts-top estimate-top groute-top route-top finish-top gds-top signoff-top
 
 cts-top: place-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) cts --time-limit 5400 \
 	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/stages/cts.tcl $(TOP_BACKEND) $(TOP)/place.odb \
 	  --outputs $(TOP)/cts.odb $(TOP)/cts.figures \
 	  -- $(OPENROAD) flow/stages/cts.tcl
+
+estimate-top: cts-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) estimate --time-limit 1800 \
+	  --inputs $(OR_LIB) flow/stages/estimate.tcl $(TOP_BACKEND) $(TOP)/cts.odb \
+	  --outputs $(TOP)/cts.v $(TOP)/cts_estimate.spef \
+	  -- $(OPENROAD) flow/stages/estimate.tcl
 
 groute-top: cts-top
 	LEVEL=crux_ssr ROUTE_STEP=global $(STAGE) $(TOP) groute --time-limit 5400 \

@@ -119,18 +119,20 @@ Own checks on run 15's tree
 ---------------------------
 
 With the top not routed, the top scan shift and the flat timing were run
-on a netlist and a SPEF written from run 15's tree database (the SPEF is
-OpenROAD's placement estimate, not an extraction), with the partition's
+on a netlist and a SPEF written from run 15's tree database by
+``make estimate-top`` (build/crux_ssr/cts.v and cts_estimate.spef; the SPEF
+is OpenROAD's placement estimate, not an extraction), with the partition's
 routed netlist and extracted SPEF in each copy. These figures are
 estimates and do not stand for sign-off.
 
-``scripts/scan_shift.py crux_ssr build/top_trial/est/cts.v`` shifted all
+``scripts/scan_shift.py crux_ssr build/crux_ssr/cts.v`` shifted all
 68 chains (three of 4,867 and 4,868 flops at the top, one of 69 on
 reg_clk, and 64 of 780 and 781 in the partitions)::
 
     scan_shift crux_ssr: 68 of 68 chains shift, PASS
 
-``scripts/flat_timing.py`` on the same inputs (15 min for four runs)::
+``scripts/flat_timing.py --top-netlist build/crux_ssr/cts.v --top-spef
+build/crux_ssr/cts_estimate.spef`` (15 min for four runs)::
 
     flat_timing: 4 runs in 950 s, FAIL: hold in func slow, func fast, shift slow, shift fast,
       setup in func slow, skew registers in func slow, func fast, shift slow, shift fast
