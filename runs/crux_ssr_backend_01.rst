@@ -155,3 +155,19 @@ surfel ingress, both on estimated parasitics.
 
 The RUDY map of run 15's tree (runs/crux_ssr_cts_rudy.png) shows the
 congestion in the spine west of the centre, where the setup engine sits.
+
+Next
+----
+
+- Placement: a lower density over the setup engine, or a soft blockage
+  over the spine's middle, and room along the south partitions' pin rows,
+  judged at global route with no extra iterations.
+- Func-mode scan inputs: they reach only scan inputs of flops whose scan
+  enable is held at 0, and the partition's equivalence proof (compared
+  with scan_en = 0 against the synthesized netlist, which has no scan)
+  shows that no register depends on them. A false path in func mode with
+  that reason would clear the 19 setup misses without a layout change.
+- Skew: the balancing step should aim at the partitions' register
+  arrivals rather than the 90th percentile, and the partition's own tree
+  (124 ps of spread) needs the same step before the 100 ps target can be
+  met through the hierarchy.
