@@ -113,7 +113,10 @@ pass reaches a GDS. The fix that the map calls for is a sparser spine
 middle and more room at the south pin rows, at placement.
 
 The stamps of the stages ahead of global route were carried over, since
-the route settings do not reach them.
+the route settings do not reach them. This run too went through its 10 extra
+iterations three times over in 55 minutes, slowing to three minutes an
+iteration, and was stopped without a result: the overflow has to come down
+at placement first.
 
 Own checks on run 15's tree
 ---------------------------
