@@ -17,6 +17,55 @@ proc attach_macro_clocks {port} {
 }
 
 # ---------------------------------------------------------------------------
+# Registers on trunk nets
+# ---------------------------------------------------------------------------
+
+# The tree builder leaves a few registers on nets that also drive other
+# tree buffers, with its dummy loads beside them. On run 20's partition,
+# 5 u_eval.cd_s registers on such a net read 76 ps of clock-pin slew at the
+# typical corner, against 60. Each such group gets a leaf buffer of its
+# own at its centre, one level down like its neighbours' leaves.
+proc buffer_trunk_sinks {leaf_buffer} {
+  set index 0
+  set moved 0
+  foreach net [[block] getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set buffers 0
+    set pins {}
+    set x 0
+    set y 0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CLKBUF)} $master]} {
+        # The tree's dummy loads are buffers with no output net.
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          incr buffers
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]
+                && ![[$inst getMaster] isBlock]} {
+        lappend pins $pin
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {!$buffers || ![llength $pins]} continue
+    set count [llength $pins]
+    insert_buffer -buffer_cell $leaf_buffer -load_pins $pins \
+      -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
+      -buffer_name clock_trunk_leaf_$index -net_name clock_trunk_leaf_net_$index
+    puts "trunk sinks: $count registers on [$net getName] behind clock_trunk_leaf_$index"
+    incr index
+    incr moved $count
+  }
+  puts "trunk sinks: $moved registers on $index trunk nets given leaf buffers"
+}
+
+# ---------------------------------------------------------------------------
 # Constraints once the tree is built
 # ---------------------------------------------------------------------------
 

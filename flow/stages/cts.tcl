@@ -33,6 +33,7 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels -repair_clock_nets
+buffer_trunk_sinks [lindex $cts(buffers) 0]
 attach_macro_clocks $clock_port
 report_cts
 detailed_placement

@@ -54,6 +54,12 @@ yosys proc
 memory_collect
 memory_map
 
+# Flops start at zero, as in the RTL proof, where a register without a reset
+# starts so. Otherwise a register that only ever loads a one is replaced by
+# that one, and the proof sees the zero it held before its first load
+# (run 20's partition: 40 registers and 8 memory inputs differed).
+setundef -zero -init t:\$*dff*
+
 # Mark flops by module before flattening; the attributes survive mapping.
 foreach pattern $scan(skip_modules) {
   setattr -set scan_skip 1 $pattern/t:\$*dff*
