@@ -42,7 +42,8 @@ set cts(hold_cells)        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 # then ahead of the registers of early leaf nets, up to the 90th percentile
 # of all arrivals at the slow corner. The steps are each cell's delay at the
 # slow corner with the next stage as its load, and the last buffer of a
-# leaf's chain drives the registers.
+# leaf's chain drives the registers. In run 21 a BUFx4 there gave 87 ps of
+# clock-pin slew at the typical corner on leaves of 12 registers, against 60.
 set cts(balance_clock)     core_clk
 set cts(balance_quantile)  0.9
 set cts(balance_tolerance) 30.0
@@ -50,8 +51,8 @@ set cts(delay_cell)        HB4xp67_ASAP7_75t_R
 set cts(delay_step)        87.0
 set cts(trim_cell)         BUFx2_ASAP7_75t_R
 set cts(trim_step)         18.0
-set cts(leaf_cell)         BUFx4_ASAP7_75t_R
-set cts(leaf_step)         46.0
+set cts(leaf_cell)         BUFx8_ASAP7_75t_R
+set cts(leaf_step)         36.0
 
 # Band widths of the chains' serpentine order after the tree, in um
 set cts(scan_leaf_band)    20.0

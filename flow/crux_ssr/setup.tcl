@@ -62,20 +62,24 @@ set fp(scan_band)        5.0
 # ---------------------------------------------------------------------------
 
 # Bumps of each rail stand on a 40 um pitch, VDD and VSS 20 um apart, with
-# an M9 strap under each bump column; the straps are the supply pins. An M7
-# strap lies under each M9 strap, and M8 straps cross both on the same
-# pitch. The M7 width stays under M7's 0.64 um limit and off its 64 nm steps.
+# an M9 strap under each bump column; the straps are the supply pins. M7 and
+# M8 carry no signals here, so their straps are dense: run 21's M7 straps,
+# one per net every 40 um and fed by M8 every 40 um, left each partition's
+# M6 bars 20 um from a feed, and its drop rose from 6.0% to 10.5% and 14.3%.
+# The M7 pairs repeat 12 times a tile pitch (214.704 um), so that a VSS and a
+# VDD strap straddle every tile's centre line. The M7 width stays under M7's
+# 0.64 um limit and off its 64 nm steps.
 set pdn(pin_layers)      {M9}
 set pdn(rail_width)      0.018
 set pdn(rail_pitch)      0.54
 set pdn(m7_width)        0.544
-set pdn(m7_spacing)      19.456
-set pdn(m7_pitch)        40.0
-set pdn(m7_offset)       10.528
+set pdn(m7_spacing)      1.0
+set pdn(m7_pitch)        17.892
+set pdn(m7_offset)       16.256
 set pdn(m8_width)        1.6
-set pdn(m8_spacing)      18.4
-set pdn(m8_pitch)        40.0
-set pdn(m8_offset)       10.0
+set pdn(m8_spacing)      3.4
+set pdn(m8_pitch)        10.0
+set pdn(m8_offset)       2.5
 set pdn(m9_width)        1.6
 set pdn(m9_spacing)      18.4
 set pdn(m9_pitch)        40.0

@@ -42,5 +42,15 @@ if {$::env(VARIANT) eq "mesh"} {
   add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 }
 
+# Run 22: M7 pairs 1 um apart and dense M8, from flow/crux_ssr/setup.tcl
+if {$::env(VARIANT) eq "pairs"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 6 -offset 2.528
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.5
+  add_pdn_connect -grid core -layers {M2 M7} -max_columns 4 -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+  add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+}
+
 pdngen
 write_def $::env(OUT_DIR)/$::env(VARIANT).def

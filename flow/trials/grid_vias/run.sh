@@ -18,7 +18,7 @@ $PYTHON_EXE -c "
 import klayout.db as db
 layout = db.Layout(); layout.dbu = 0.00025; layout.create_cell('fakeblk'); layout.write('$out/block.gds')"
 
-for variant in direct mesh; do
+for variant in ${VARIANTS:-direct mesh pairs}; do
   VARIANT=$variant OUT_DIR=$out KIT_ROOT=build/kit openroad -no_init -exit flow/trials/grid_vias/grid.tcl \
     > "$out/$variant.log" 2>&1
   $PYTHON_EXE flow/stages/gds.py --kit build/kit/kit.tcl --def "$out/$variant.def" \
