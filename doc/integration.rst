@@ -52,8 +52,9 @@ of one domain alone is allowed and leaves the other domain working.
 3 Power
 =======
 
-The top's supply straps run on M8 and M9, with an M7 strap under each M9
-strap, and the partitions' M6 grid is joined to the M7 straps from above. The chip must feed each rail from 16 um
+The top's supply straps run on M9 (under the bumps), M8 (every 10 um) and M7
+(a VSS and VDD pair every 17.892 um), and the partitions' M6 grid is joined
+to the M7 straps from above. The chip must feed each rail from 16 um
 bumps on a 40 um pitch. The macro's static-drop budget of 1.7% at the top and
 0.8% inside each partition assumes that feed, with 3 mW for each of the 64
 SRAM macros (192 mW in all).

@@ -486,8 +486,11 @@ and of the top's own chains between columns 0 and 1, those of partitions 4
 to 7 between columns 2 and 3, so that no scan wire crosses more than two
 columns. The top routes signals on M2 to M7 and its supply on M8 and M9. M7,
 which is vertical, is the only signal layer over the partitions. Under each
-M9 strap an M7 strap 0.544 um wide takes the supply down to the rails and to
-the partitions' M6 pins, which costs about 3% of the M7 tracks.
+supply comes down from M9 through M8 straps 1.6 um wide every 10 um and M7
+pairs (VSS and VDD, 0.544 um wide, 1 um apart) every 17.892 um to the rails
+and to the partitions' M6 pins. The M7 pitch is a twelfth of the column
+pitch, so that a pair straddles every partition's centre line, and the pairs
+take about 7% of the M7 tracks. The top's global route puts no signal on M7.
 
 The spine's first estimate was 60 um. West of the centre it carries about
 900 horizontal nets between units (the surfel path, the 277-bit broadcast

@@ -17,6 +17,12 @@ set cts(buffers)           {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(cluster_size)      16
 set cts(cluster_diameter)  20
 
+# The tree builder matched the register tree to the partitions' insertion
+# delay with chains of BUFx12 delay buffers: 340 of them in run 21, up to 34
+# in a row ahead of the top's registers (816 ps at SS), all running in idle.
+# The balancing below does that work with delay cells instead.
+set cts(tree_options)      {-no_insertion_delay}
+
 # Each partition's clock pin is a sink whose views carry the partition's
 # own insertion delay, which the tree builder balances against the top's
 # registers.
@@ -197,19 +203,9 @@ proc balance_latency {} {
   }
   puts "balance: $index delay cells ahead of $delayed gates"
 
-  # Registers that launch clock gate enables stay early. The gates sit near
-  # the root, and in run 16 delay ahead of those registers cost the tile
-  # gates' enables 100 ps and left them 46 ps short.
-  set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
-  set launch_nets {}
-  foreach pin [get_pins -of_objects [get_fanin -to $enables -startpoints_only -only_cells -flat] \
-                 -filter "direction == input"] {
-    if {[get_property $pin is_register_clock]} {
-      lappend launch_nets [get_full_name [get_nets -of_objects $pin]]
-    }
-  }
-  set launch_nets [lsort -unique $launch_nets]
-
+  # Registers that launch gate enables are balanced like the rest. In run 21
+  # the tree builder's delay chains put them at 1,160 to 1,268 ps at SS and
+  # the gates at 972 to 1,186 ps, and one enable missed at global route.
   # Leaves
   estimate_parasitics -placement
   set groups [clock_sinks $insertion]
@@ -230,7 +226,7 @@ proc balance_latency {} {
     }
     set count [llength $pins]
     set deficit [expr {$target - $total / $count}]
-    if {$deficit < $cts(balance_tolerance) || $net in $launch_nets} continue
+    if {$deficit < $cts(balance_tolerance)} continue
     set location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
     foreach cell [delay_cells $deficit 1] {
       insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
@@ -240,7 +236,7 @@ proc balance_latency {} {
     incr chains
   }
   set_dont_use $cts(delay_cell)
-  puts "balance: [expr {$index - $start}] delay cells on $chains leaf nets, [llength $launch_nets] nets of enable registers left early"
+  puts "balance: [expr {$index - $start}] delay cells on $chains leaf nets"
 }
 
 # ---------------------------------------------------------------------------

@@ -30,9 +30,11 @@ detailed_placement
 detach_macro_clocks $clock_port
 set_wire_rc -clock -layer $cts(wire_layer)
 repair_clock_inverters
+set tree_options [expr {[info exists cts(tree_options)] ? $cts(tree_options) : {}}]
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-  -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels -repair_clock_nets
+  -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels -repair_clock_nets \
+  {*}$tree_options
 buffer_trunk_sinks [lindex $cts(buffers) 0]
 attach_macro_clocks $clock_port
 report_cts
