@@ -28,6 +28,11 @@ set cts(tree_options)      {-no_insertion_delay}
 # registers.
 set cts(static_ports)      {scan_en test_mode}
 
+# In run 21 a BUFx24 drove 32 clock gates' SE pins across the die with 750 ps
+# of slew at SS, against 320, since repair after the tree skips nets under
+# case analysis. Global route's repair frees these nets as well.
+set cts(route_static_repair) 1
+
 # ---------------------------------------------------------------------------
 # Repair after the tree
 # ---------------------------------------------------------------------------

@@ -28,10 +28,17 @@ if {$step eq "global"} {
   report_worst_slack -min -digits 1
 
   # Repair on global route parasitics
+  set free_static [expr {[info exists cts(route_static_repair)] && $cts(route_static_repair)}]
+  if {$free_static} {
+    unset_case_analysis [get_ports $cts(static_ports)]
+  }
   repair_design
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt {*}$congestion
+  if {$free_static} {
+    read_built_constraints -global_routing
+  }
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $cts(repair_tns)
 
