@@ -162,49 +162,70 @@ proc balance_latency {} {
 
   # Gates
   # A clock gate sits one subtree ahead of its registers, so its enable has
-  # that much less time than a register's D. Delay goes ahead of each gate
-  # first, as much as its latest register allows, outer gates before inner
-  # ones, and only the rest goes to the leaves.
+  # that much less time than a register's D. Delay goes ahead of the gates
+  # first, outer gates before inner ones, and only the rest goes to the
+  # leaves. Gates on one clock net share a chain, as long as their earliest
+  # register allows, since a chain ahead of a gate runs in idle: in run 21
+  # the tree builder's own chains took 1.78 of the top's 2.85 mW in idle.
   set gates {}
   foreach cell [get_cells -filter "ref_name =~ ICG*"] {
     set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     lappend gates [list $cell $clock_pin [get_property $clock_pin arrival_max_rise]]
   }
+  set gate_nets [dict create]
+  foreach gate [lsort -real -index 2 $gates] {
+    dict lappend gate_nets [get_full_name [get_nets -of_objects [lindex $gate 1]]] $gate
+  }
   set shift [dict create]
   set delayed 0
-  foreach gate [lsort -real -index 2 $gates] {
-    lassign $gate cell clock_pin
-    set inst [sta::sta_to_db_inst $cell]
-    set below [nets_below $inst]
-    set latest {}
-    foreach net $below {
-      if {![dict exists $groups $net]} continue
-      set moved [expr {[dict exists $shift $net] ? [dict get $shift $net] : 0.0}]
-      foreach member [dict get $groups $net] {
-        set arrival [expr {[lindex $member 1] + $moved}]
-        if {$latest eq "" || $arrival > $latest} {
-          set latest $arrival
+  dict for {gate_net members} $gate_nets {
+    set deficit {}
+    set pins {}
+    set below_all {}
+    set x 0
+    set y 0
+    foreach gate $members {
+      lassign $gate cell clock_pin
+      set inst [sta::sta_to_db_inst $cell]
+      set below [nets_below $inst]
+      set latest {}
+      foreach net $below {
+        if {![dict exists $groups $net]} continue
+        set moved [expr {[dict exists $shift $net] ? [dict get $shift $net] : 0.0}]
+        foreach member [dict get $groups $net] {
+          set arrival [expr {[lindex $member 1] + $moved}]
+          if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+          }
         }
       }
+      if {$latest eq ""} continue
+      if {$deficit eq "" || $target - $latest < $deficit} {
+        set deficit [expr {$target - $latest}]
+      }
+      lappend pins $clock_pin
+      lappend below_all {*}$below
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
     }
-    if {$latest eq ""} continue
-    set deficit [expr {$target - $latest}]
-    if {$deficit < $cts(balance_tolerance)} continue
-    set cells [delay_cells $deficit 0]
+    if {$deficit eq "" || $deficit < $cts(balance_tolerance)} continue
+    set count [llength $pins]
+    set cells [delay_cells $deficit [expr {$count > 1}]]
     if {![llength $cells]} continue
-    lassign [$inst getLocation] x y
+    set location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
     foreach delay_cell $cells {
-      insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
-        -location [list [microns $x] [microns $y]] \
+      insert_buffer -buffer_cell $delay_cell -load_pins $pins -location $location \
         -buffer_name clock_delay_$index -net_name clock_delay_net_$index
       incr index
     }
     set added [expr {[llength [lsearch -all $cells $cts(delay_cell)]] * $cts(delay_step) + \
-      [llength [lsearch -all $cells $cts(trim_cell)]] * $cts(trim_step)}]
-    foreach net $below {
+      [llength [lsearch -all $cells $cts(trim_cell)]] * $cts(trim_step) + \
+      [llength [lsearch -all $cells $cts(leaf_cell)]] * $cts(leaf_step)}]
+    foreach net [lsort -unique $below_all] {
       dict set shift $net [expr {([dict exists $shift $net] ? [dict get $shift $net] : 0.0) + $added}]
     }
-    incr delayed
+    incr delayed $count
   }
   puts "balance: $index delay cells ahead of $delayed gates"
 
