@@ -37,6 +37,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 19    crux_ssr    routed       +7.2      0         -12.5      0          71,703    0     10,838       ``crux_ssr_backend_03.rst``
 20    crux_tile   sign-off     +34.0     0         +4.1       0          56,330    0     7,544        ``crux_ssr_backend_04.rst``
 21    crux_ssr    routed       -18.9     -209.0    -41.9      0          71,687    0     10,847       ``crux_ssr_backend_04.rst``
+22    crux_tile   sign-off     +51.9     0         -2.7       0          56,615    0     7,570        ``crux_ssr_backend_05.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
