@@ -120,3 +120,115 @@ problems came out:
   register than sign-off did on the extraction. The same query, reading
   the extraction before the SDC, read -2.7 ps as sign-off does; the flow's
   ECO script, which read the SDC first, read +2.9 ps on the same database.
+
+Top, run 22
+-----------
+
+The top was built from synthesis on the new partition views (54,711 cells
+synthesized). Stage times: synthesis 144 s, power grid 498 s, place
+1,534 s, tree 631 s, global route 2,815 s, and the detailed route on 12 threads was
+still running when this was written.
+
+The tree stage's balancing, without the tree builder's insertion delay::
+
+    balance: 14606 sinks on 1301 nets, 349.6 to 1208.0 ps, target 828.3 ps
+    balance: 92 delay cells ahead of 90 gates
+    balance: 544 delay cells on 136 leaf nets
+
+Run 21's tree builder had put 340 delay buffers ahead of the gates; run
+22 has 92 there, and the other 544 stand below the gates, where they stop
+in idle. The latest sinks are partition registers, which arrive their
+insertion delay after the partition's pin.
+
+======================  ============  ============
+figure                  run 21        run 22
+======================  ============  ============
+placement WNS (ps)      +5.2          +1.5
+tree WNS / TNS (ps)     +0.4 / 0      -69.4 / -122.8
+tree hold buffers       8             2,397
+global route overflow   0             0
+global route WNS (ps)   -41.6         -26.7
+global route TNS (ps)   -2,986.7      -50.3
+global route hold (ps)  -11.0         -27.0
+detailed route          25,638 to 0   26,061, 3,318, 1,961, 158 ...
+======================  ============  ============
+
+The tree stage's worst setup path ran from u_tile_0's scan_out[7] to the
+top's scan_out[11] port, with u_tile_0's clock pin at 405 ps of slew (see
+the trials below). Global route's setup repair stopped at -26.7 ps on 2
+scan output ports, and its hold repair reached its 15 ps margin with 1,367
+buffers; the estimate after the incremental route then read -27.0 ps at FF
+into u_tile_6, whose clock pin lies 144 ps of wire from its gate.
+
+Trials for the next run
+-----------------------
+
+Three flow changes came out of run 22. Each was tried on run 22's own
+databases, at the stage that it changes, on 4 threads in a scratch folder
+(``FLOW_OUT`` and ``FLOW_OVERRIDES`` setting ``place(threads)`` to 4), and
+none of them is in run 22.
+
+Partition clock pins at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 22's tree left the clock net of each partition's gate with its last
+repeater far from the partition's pin: u_tile_0's pin stood 169 um from a
+BUFx24 and read 405 ps of slew at SS at the tree stage, against sign-off's
+320. The tree stage's worst setup path ended at a scan output through
+u_tile_0. After global route the partitions' pins were further off: hold
+read -27.0 ps at FF from u_broadcast.splat_data[839] to u_tile_6, with
+144 ps of wire from u_tile_6's gate to its pin::
+
+     84.2  358.2 ^ u_clock_ctrl.g_tile_gate[6].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+    144.1  502.3 ^ u_tile_6/core_clk (crux_tile)
+
+``repeat_block_clock_pins`` in ``flow/crux_ssr/clock.tcl`` puts a BUFx12
+2 um outside each partition's clock pin, on the spine side, right after the
+tree and before the balancing, which then counts it. The tree stage on
+run 22's placement:
+
+=============================  ==========  ==========
+tree stage                     run 22      trial
+=============================  ==========  ==========
+u_tile_0 clock pin slew (SS)   405.2 ps    33.1 ps
+u_tile_0 clock pin arrival     771.1 ps    735.8 ps
+latest sink before balancing   1,208.0 ps  1,138.4 ps
+delay cells ahead of gates     92          82
+delay cells on leaf nets       544         756
+hold buffers                   2,397       1,861
+setup WNS / TNS                -69.4 / -122.8 ps  -33.5 / -33.5 ps
+=============================  ==========  ==========
+
+The trial's one setup miss is the same scan output, on the port budget.
+
+Far leaves in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``buffer_trunk_sinks`` now also takes a reach (``cts(leaf_reach)``, 20 um
+for the partition): a leaf net of registers only whose driver stands
+further than that from the registers' centre gets a leaf buffer there. The
+tree stage on run 22's placement buffered the 11 trunk nets as before and 9
+far leaves, the two failing ones among them (40.6 and 48.0 um). On the
+tree's placement estimates at TT, the two nets read 66.1 and 57.8 ps before
+and no register clock pin read over 45 ps after; setup stayed at
++31.7 ps and hold buffers went from 3,148 to 3,152.
+
+Port budgets in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/stages/eco.tcl`` now reads each corner's extraction before the SDC,
+so that the port budgets are measured from the register that sign-off
+also picks. On run 22's routed partition the ECO then read the same
+-2.7 ps of hold as sign-off, where before it read +2.9 ps.
+Its repair then cleared the miss at +7.3 ps, but the detailed route after
+it was no quicker than a full one: 222 violations after its first
+iteration (about 30 minutes on 4 threads) and 215 at 80% of its second,
+for 2 changed cells, while the script reported 0 nets unrouted. The trial
+was stopped there, so the partition has no ECO stage yet; why a 2-cell
+change gave 222 violations is not analysed.
+
+Still to come in this run
+-------------------------
+
+The top's detailed route, finish and GDS, its full sign-off run with
+``--record``, and the own checks on both levels' final databases.

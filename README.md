@@ -13,19 +13,23 @@ ASAP7 with RVT and LVT cells only.
 ![crux_ssr routed](runs/crux_ssr_route.png)
 
 **The design is not signed off.** Both levels are implemented at 1.176 ns
-on ASAP7 RVT and LVT cells. The partition is routed, streamed out and
-through its full sign-off run, which is OPEN on two items (clock-pin slew on
-5 pins and the rtl proof, which now misses on 40 registers that synthesis
-folds to constants). The top is routed with no router violations and
-streamed out (run 21) on a supply mesh of M7, M8 and M9 straps, which
-replaced the direct via stacks that broke the V6 spacing and M7 width
-rules. Its ECO stage now passes the router error that stopped it before,
-but its detailed route was too slow and was stopped, so the final database
-carries no ECO, with setup missed by 18.9 ps and hold by 41.9 ps at the
-flow's extraction. Flat timing misses setup by 57 ps, hold by 82 ps and the
-skew target by 200 ps. The top's sign-off run passes structure, rtl,
-crossings, gate-level simulation, drc and constrained, but its static
-drop grew to 10.5% and 14.3% with the mesh, and its idle power reads 24.3%. Every open item is listed in
+on ASAP7 RVT and LVT cells, and both were rebuilt from an empty build
+folder on a new machine in run 22 (commit 2e7618d). The partition is
+routed, streamed out and through its full sign-off run, recorded in
+`runs/signoff.csv`: the rtl proof now passes, and the run fails on
+clock-pin slew on two leaves whose buffers stood far from their registers
+(98.5 ps on 25 pins, against 60) and on one scan input's hold (-2.7 ps).
+The top's run 22 has a clock tree without the tree builder's insertion
+delay, a denser M7 and M8 supply grid, and repair of the static nets at
+global route. Its global route has no overflow, with setup at -26.7 ps
+and hold at -27.0 ps on the flow's estimates, and its detailed route was
+still converging when this was written (26,061, 3,318, 1,961 and 158
+violations after its first four iterations); its finish, GDS and full
+sign-off run wait for it, so the top's sign-off figures below are still
+run 21's. Flow changes tried on run 22's databases for the
+next run (a repeater at each partition's clock pin, leaf buffers for far
+leaves, port budgets read from the extraction in the ECO) are described in
+`runs/crux_ssr_backend_05.rst`. Every open item is listed in
 `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
@@ -33,20 +37,20 @@ drop grew to 10.5% and 14.3% with the mesh, and its idle power reads 24.3%. Ever
 Figures are sign-off's unless a script is named. Run numbers refer to
 `runs/runs.rst`; run 13 was built from commit 9376822 (RTL of 2937603), and
 run 20 rebuilt it with the same figures from commit 1039a24. Run 21 was
-built from commit 1d0bad4.
+built from commit 1d0bad4, and run 22 (both levels) from commit 2e7618d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup and hold, SS/FF, 5% OCV | 0 or more | +34.0 ps, +4.1 ps | runs 13 and 20 |
-| Partition clock-pin slew at TT | 60 ps | 76.0 ps on 5 of 6,241 pins (open) | run 13 |
-| Partition static drop | 0.8% (share of 2.5%) | 0.26% | run 13 |
-| Partition DRC, LVS, equivalence | clean | clean | run 13 |
-| Partition rtl proof | pass | open, see `signoff/pending` | run 13 |
+| Partition setup and hold, SS/FF, 5% OCV | 0 or more | setup +51.9 ps; hold -2.7 ps at SS on 1 endpoint (open), +2.2 ps at FF | run 22 |
+| Partition clock-pin slew at TT | 60 ps | 98.5 ps on 25 of 6,257 pins (open) | run 22 |
+| Partition static drop | 0.8% (share of 2.5%) | 0.26% | run 22 |
+| Partition DRC, LVS, equivalence | clean | clean | run 22 |
+| Partition rtl proof | pass | pass | run 22 |
 | Partition idle standard-cell power | 15% of full load | 2.20% (0.036 of 1.656 mW) | run 13, `scripts/idle_power.py` |
 | Flops behind clock gates, partition | 90% | 95.6% | run 13, `scripts/gating_ratio.py` |
 | Flops behind clock gates, whole design | 90% | 99.6% (426 gates at the top) | runs 13 and 15, `scripts/gating_ratio.py` |
 | Partition scan shift | 8 chains | 8 of 8 shift | run 13, `scripts/scan_shift.py` |
-| Mutants, partition all/control | 85% / 70% | 90% / 90% | run 13 |
+| Mutants, partition all/control | 85% / 70% | 90% / 90% | run 22 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
 | Top setup and hold, flow's extraction | 0 or more | -18.9 ps, -41.9 ps (routed, no ECO) | run 21 |
@@ -56,7 +60,7 @@ built from commit 1d0bad4.
 | Flat setup and hold, both levels | 0 or more | setup -56.8 ps (func SS), hold -81.7 ps (SS) and -67.2 ps (FF) | run 21, `scripts/flat_timing.py` |
 | Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 21, `scripts/scan_shift.py` |
 | No SLVT instance | none | none in the 18 netlists and databases built | run 21, `scripts/no_slvt.py` |
-| Partition cells | 24,000 estimate, 48,000 ceiling | 50,396 synthesized, 45,332 logic | run 13 |
+| Partition cells | 24,000 estimate, 48,000 ceiling | 50,464 synthesized, 45,369 logic | run 22 |
 | Top's own cells | 18,000 estimate, 36,000 ceiling | 54,711 synthesized, 50,020 logic | run 15 |
 
 ## Size and multiplier count
