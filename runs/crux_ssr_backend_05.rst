@@ -1,5 +1,5 @@
 crux_ssr backend 05: a tree without insertion delay, a dense grid, and both levels rebuilt
-=========================================================================================
+==========================================================================================
 
 Commands: ``make gds-tile abstract-tile``, then ``make gds-top`` and the
 sign-off runs of both levels with ``--record`` (run 22, commit 2e7618d,
@@ -196,7 +196,8 @@ latest sink before balancing   1,208.0 ps  1,138.4 ps
 delay cells ahead of gates     92          82
 delay cells on leaf nets       544         756
 hold buffers                   2,397       1,861
-setup WNS / TNS                -69.4 / -122.8 ps  -33.5 / -33.5 ps
+setup WNS                      -69.4 ps    -33.5 ps
+setup TNS                      -122.8 ps   -33.5 ps
 =============================  ==========  ==========
 
 The trial's one setup miss is the same scan output, on the port budget.

@@ -199,6 +199,16 @@ if {![llength $partitions]} {
   error "no instance of $block_ref in [$block getName]"
 }
 
+# Supply pins of the partition master, in its own frame
+foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      record pin [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
 # Grid vias that land on each rail's partition pins, by bottom layer
 set landings [dict create]
 foreach rail $rails {
@@ -277,6 +287,10 @@ if {$model eq "lumped"} {
     $master setFrozen
     dict set masters $rail [list $master $side]
   }
+
+  # OpenSTA learns of masters only when a library is read; without this
+  # notice it crashes on the first sink instance.
+  $db triggerPostReadLef $tech $sink_lib
 
   foreach inst $partitions {
     set name [$inst getName]
