@@ -69,9 +69,46 @@ set cts(leaf_step)         36.0
 set cts(scan_leaf_band)    20.0
 set cts(scan_flop_band)    5.0
 
+# Each partition's clock gate stands near the clock root, and its net
+# reaches the partition's pin over up to 350 um. In run 22 the tree's last
+# repeater stood 169 um from u_tile_0's pin, which then read 405 ps of slew
+# at SS (the limit is 320) and 771 ps of arrival. A repeater beside each
+# partition's clock pin, on the spine side of the pin's edge, drives only the
+# stub; it is placed before the latencies are balanced, so that the
+# balancing counts it.
+set cts(block_repeater)    BUFx12_ASAP7_75t_L
+set cts(block_pin_offset)  2.0
+
+proc repeat_block_clock_pins {port} {
+  global cts design
+  set block [ord::get_db_block]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $design(blocks)} continue
+    set iterm [$inst findITerm $port]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set body [$inst getBBox]
+    set offset [expr {round($cts(block_pin_offset) * [$block getDbUnitsPerMicron])}]
+    if {$y - [$body yMin] < [$body yMax] - $y} {
+      set y [expr {[$body yMin] - $offset}]
+    } else {
+      set y [expr {[$body yMax] + $offset}]
+    }
+    insert_buffer -buffer_cell $cts(block_repeater) \
+      -load_pins [get_pins [$inst getName]/$port] -location [list [microns $x] [microns $y]] \
+      -buffer_name block_clock_repeater_$index -net_name block_clock_net_$index
+    incr index
+  }
+  puts "block clock: $index repeaters beside the partitions' clock pins"
+}
+
 # The hook after the tree: the top has no SRAM clock pins to attach, so it
-# balances latencies and orders the chains there.
+# puts repeaters at the partitions' clock pins, balances latencies and
+# orders the chains there.
 proc attach_macro_clocks {port} {
+  repeat_block_clock_pins $port
   read_built_constraints -placement
   estimate_parasitics -placement
   balance_latency
