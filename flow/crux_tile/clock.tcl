@@ -17,6 +17,10 @@ set cts(buffers)           {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(cluster_size)      16
 set cts(cluster_diameter)  20
 
+# A leaf buffer further than this from its registers' centre, in um, gets
+# a new one there (see buffer_trunk_sinks).
+set cts(leaf_reach)        20.0
+
 # A macro clock pin loads 25 fF, as much as a whole leaf of registers.
 set cts(macro_buffer)      BUFx12_ASAP7_75t_L
 

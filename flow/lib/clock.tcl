@@ -25,7 +25,13 @@ proc attach_macro_clocks {port} {
 # 5 u_eval.cd_s registers on such a net read 76 ps of clock-pin slew at the
 # typical corner, against 60. Each such group gets a leaf buffer of its
 # own at its centre, one level down like its neighbours' leaves.
-proc buffer_trunk_sinks {leaf_buffer} {
+#
+# It also leaves leaves whose buffer legalization put far from their
+# registers: on run 22's partition two BUFx12 leaves of u_eval.test_z stood
+# 35 to 60 um from their 13 and 15 registers, which read up to 98.5 ps at
+# the typical corner. A leaf net of registers only whose driver stands more
+# than `reach` um (Manhattan) from their centre gets a leaf buffer there too.
+proc buffer_trunk_sinks {leaf_buffer {reach {}}} {
   set index 0
   set moved 0
   foreach net [[block] getNets] {
@@ -34,8 +40,13 @@ proc buffer_trunk_sinks {leaf_buffer} {
     set pins {}
     set x 0
     set y 0
+    set driver {}
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
       set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+        set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
       if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -53,16 +64,26 @@ proc buffer_trunk_sinks {leaf_buffer} {
         incr y [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
-    if {!$buffers || ![llength $pins]} continue
+    if {![llength $pins]} continue
     set count [llength $pins]
+    set cx [expr {$x / $count}]
+    set cy [expr {$y / $count}]
+    if {!$buffers} {
+      if {$reach eq "" || ![llength $driver]} continue
+      set distance [expr {abs([lindex $driver 0] - $cx) + abs([lindex $driver 1] - $cy)}]
+      if {$distance <= $reach * [[block] getDbUnitsPerMicron]} continue
+      set why [format "%.1f um from its driver" [microns $distance]]
+    } else {
+      set why "a trunk net"
+    }
     insert_buffer -buffer_cell $leaf_buffer -load_pins $pins \
-      -location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] \
+      -location [list [microns $cx] [microns $cy]] \
       -buffer_name clock_trunk_leaf_$index -net_name clock_trunk_leaf_net_$index
-    puts "trunk sinks: $count registers on [$net getName] behind clock_trunk_leaf_$index"
+    puts "trunk sinks: $count registers on [$net getName] ($why) behind clock_trunk_leaf_$index"
     incr index
     incr moved $count
   }
-  puts "trunk sinks: $moved registers on $index trunk nets given leaf buffers"
+  puts "trunk sinks: $moved registers on $index trunk or far leaf nets given leaf buffers"
 }
 
 # ---------------------------------------------------------------------------

@@ -35,7 +35,7 @@ clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
   -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels -repair_clock_nets \
   {*}$tree_options
-buffer_trunk_sinks [lindex $cts(buffers) 0]
+buffer_trunk_sinks [lindex $cts(buffers) 0] [expr {[info exists cts(leaf_reach)] ? $cts(leaf_reach) : {}}]
 attach_macro_clocks $clock_port
 report_cts
 detailed_placement
