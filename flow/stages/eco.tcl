@@ -9,14 +9,26 @@ if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
 
+# The SDC measures its port budgets from the register nearest the mean
+# clock arrival, chosen with the parasitics loaded when it is read. Read
+# after estimated parasitics, it chose another register than sign-off does
+# on the extraction: run 22's partition read +2.9 ps of hold here and
+# -2.7 ps at sign-off (scan_in[5] to drain_data[2] SI). The extraction is
+# therefore read first.
+proc read_extracted_constraints {} {
+  global cts
+  foreach corner $cts(corners) {
+    read_spef -corner $corner [stage_path route spef]
+  }
+  set ::clock_tree_built 1
+  read_constraints
+}
+
 start_session $cts(corners)
 load_stage route
 set_dont_use $synth(dont_use)
-read_built_constraints -placement
 set_layers
-foreach corner $cts(corners) {
-  read_spef -corner $corner [stage_path route spef]
-}
+read_extracted_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -74,10 +86,7 @@ if {[info procs level_size_block_gates] ne ""} {
 unset_case_analysis [get_ports $cts(static_ports)]
 estimate_parasitics -placement
 repair_design
-read_built_constraints -placement
-foreach corner $cts(corners) {
-  read_spef -corner $corner [stage_path route spef]
-}
+read_extracted_constraints
 
 # ---------------------------------------------------------------------------
 # Repair on extracted parasitics
