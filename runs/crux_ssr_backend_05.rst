@@ -127,7 +127,7 @@ Top, run 22
 The top was built from synthesis on the new partition views (54,711 cells
 synthesized). Stage times: synthesis 144 s, power grid 498 s, place
 1,534 s, tree 631 s, global route 2,815 s, and the detailed route on 12 threads was
-still running when this was written.
+13,819 s.
 
 The tree stage's balancing, without the tree builder's insertion delay::
 
@@ -150,7 +150,10 @@ global route overflow   0             0
 global route WNS (ps)   -41.6         -26.7
 global route TNS (ps)   -2,986.7      -50.3
 global route hold (ps)  -11.0         -27.0
-detailed route          25,638 to 0   26,061, 3,318, 1,961, 158 ...
+detailed route          25,638 to 0   26,061, 3,318, 1,961, 158 to 0
+routed WNS (ps)         -18.9         -30.0
+routed TNS (ps)         -209.0        -31.0
+routed hold (ps)        -41.9         -37.0
 ======================  ============  ============
 
 The tree stage's worst setup path ran from u_tile_0's scan_out[7] to the
@@ -228,8 +231,19 @@ for 2 changed cells, while the script reported 0 nets unrouted. The trial
 was stopped there, so the partition has no ECO stage yet; why a 2-cell
 change gave 222 violations is not analysed.
 
-Still to come in this run
--------------------------
+Detailed route and what is still to come
+----------------------------------------
 
-The top's detailed route, finish and GDS, its full sign-off run with
-``--record``, and the own checks on both levels' final databases.
+The top's detailed route took 13,819 s on 12 threads, against 5,170 s in
+run 21: its first two iterations took about 40 and 45 minutes, and one
+short between a u_setup register's data net and VDD on M3 at
+(340.92, 159.55) um stayed from the eighth iteration to the eighteenth
+before it cleared. The routed database has no router violations
+(runs/crux_ssr_route.png) and reads setup -30.0 ps, TNS -31.0 ps and hold
+-37.0 ps on the flow's extraction.
+
+Not yet made in run 22: the top's finish and GDS (the finish stage was
+started after the flow changes above were committed, which touch only the
+tree and ECO stages), its full sign-off run with ``--record``, and the own
+checks on both levels' final databases. The top's sign-off figures in
+``signoff/pending`` are therefore still run 21's.

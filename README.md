@@ -21,12 +21,11 @@ clock-pin slew on two leaves whose buffers stood far from their registers
 (98.5 ps on 25 pins, against 60) and on one scan input's hold (-2.7 ps).
 The top's run 22 has a clock tree without the tree builder's insertion
 delay, a denser M7 and M8 supply grid, and repair of the static nets at
-global route. Its global route has no overflow, with setup at -26.7 ps
-and hold at -27.0 ps on the flow's estimates, and its detailed route was
-still converging when this was written (26,061, 3,318, 1,961 and 158
-violations after its first four iterations); its finish, GDS and full
-sign-off run wait for it, so the top's sign-off figures below are still
-run 21's. Flow changes tried on run 22's databases for the
+global route. Its global route has no overflow, and its detailed route
+ended with no router violations after 13,819 s, with setup at -30.0 ps and
+hold at -37.0 ps on the flow's extraction; its finish, GDS and full
+sign-off run are still to be made, so the top's sign-off figures below are
+still run 21's. Flow changes tried on run 22's databases for the
 next run (a repeater at each partition's clock pin, leaf buffers for far
 leaves, port budgets read from the extraction in the ECO) are described in
 `runs/crux_ssr_backend_05.rst`. Every open item is listed in
@@ -53,9 +52,9 @@ built from commit 1d0bad4, and run 22 (both levels) from commit 2e7618d.
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 22 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
-| Top setup and hold, flow's extraction | 0 or more | -18.9 ps, -41.9 ps (routed, no ECO) | run 21 |
-| Top global route | no overflow | 0 | run 21 |
-| Top detailed route | no violations | 0 router violations (25,638 after the first iteration) | run 21 |
+| Top setup and hold, flow's extraction | 0 or more | -30.0 ps, -37.0 ps (routed, no ECO) | run 22 |
+| Top global route | no overflow | 0 | run 22 |
+| Top detailed route | no violations | 0 router violations (26,061 after the first iteration) | run 22 |
 | Skew through the hierarchy | 100 ps | 299.9 ps at SS, 208.0 ps at FF | run 21, `scripts/flat_timing.py` |
 | Flat setup and hold, both levels | 0 or more | setup -56.8 ps (func SS), hold -81.7 ps (SS) and -67.2 ps (FF) | run 21, `scripts/flat_timing.py` |
 | Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 21, `scripts/scan_shift.py` |
