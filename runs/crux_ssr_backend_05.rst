@@ -242,8 +242,9 @@ before it cleared. The routed database has no router violations
 (runs/crux_ssr_route.png) and reads setup -30.0 ps, TNS -31.0 ps and hold
 -37.0 ps on the flow's extraction.
 
-Not yet made in run 22: the top's finish and GDS (the finish stage was
-started after the flow changes above were committed, which touch only the
-tree and ECO stages), its full sign-off run with ``--record``, and the own
+The top was then finished (fill, extraction: setup -30.0 ps, hold
+-37.0 ps) and streamed out; the finish stage started after the flow
+changes above were committed, which touch only the tree and ECO stages.
+Not yet made in run 22: the top's full sign-off run with ``--record``, and the own
 checks on both levels' final databases. The top's sign-off figures in
 ``signoff/pending`` are therefore still run 21's.

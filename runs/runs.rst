@@ -38,7 +38,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 20    crux_tile   sign-off     +34.0     0         +4.1       0          56,330    0     7,544        ``crux_ssr_backend_04.rst``
 21    crux_ssr    routed       -18.9     -209.0    -41.9      0          71,687    0     10,847       ``crux_ssr_backend_04.rst``
 22    crux_tile   sign-off     +51.9     0         -2.7       0          56,615    0     7,570        ``crux_ssr_backend_05.rst``
-22    crux_ssr    routed       -30.0     -31.0     -37.0      0          70,013    0     10,619       ``crux_ssr_backend_05.rst``
+22    crux_ssr    GDS          -30.0     -31.0     -37.0      0          70,013    0     10,619       ``crux_ssr_backend_05.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -78,8 +78,9 @@ are in ``crux_ssr_backend_04.rst``.
 Run 22 rebuilt both levels from synthesis on a new machine (commit
 2e7618d); the partition's figures are sign-off's, the top's the flow's own
 on the routed database (route.figures and the stage log), its DRC figure
-the router's. The top's finish stage started after the session's flow
-changes were committed, and its sign-off run has not been made.
+the router's. The top's finish stage started after the flow changes that
+run 22's trials led to were committed, and its sign-off run has not been
+made.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.

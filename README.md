@@ -23,8 +23,8 @@ The top's run 22 has a clock tree without the tree builder's insertion
 delay, a denser M7 and M8 supply grid, and repair of the static nets at
 global route. Its global route has no overflow, and its detailed route
 ended with no router violations after 13,819 s, with setup at -30.0 ps and
-hold at -37.0 ps on the flow's extraction; its finish, GDS and full
-sign-off run are still to be made, so the top's sign-off figures below are
+hold at -37.0 ps on the flow's extraction, and it is finished and
+streamed out; its full sign-off run is still to be made, so the top's sign-off figures below are
 still run 21's. Flow changes tried on run 22's databases for the
 next run (a repeater at each partition's clock pin, leaf buffers for far
 leaves, port budgets read from the extraction in the ECO) are described in
