@@ -14,22 +14,24 @@ ASAP7 with RVT and LVT cells only.
 
 **The design is not signed off.** Both levels are implemented at 1.176 ns
 on ASAP7 RVT and LVT cells, and both were rebuilt from an empty build
-folder on a new machine in run 22 (commit 2e7618d). The partition is
-routed, streamed out and through its full sign-off run, recorded in
-`runs/signoff.csv`: the rtl proof now passes, and the run fails on
-clock-pin slew on two leaves whose buffers stood far from their registers
-(98.5 ps on 25 pins, against 60) and on one scan input's hold (-2.7 ps).
-The top's run 22 has a clock tree without the tree builder's insertion
-delay, a denser M7 and M8 supply grid, and repair of the static nets at
-global route. Its global route has no overflow, and its detailed route
-ended with no router violations after 13,819 s, with setup at -30.0 ps and
-hold at -37.0 ps on the flow's extraction, and it is finished and
-streamed out; its full sign-off run is still to be made, so the top's sign-off figures below are
-still run 21's. Flow changes tried on run 22's databases for the
-next run (a repeater at each partition's clock pin, leaf buffers for far
-leaves, port budgets read from the extraction in the ECO) are described in
-`runs/crux_ssr_backend_05.rst`. Every open item is listed in
-`signoff/pending`, and the runs are recorded in `runs/`.
+folder on a new machine in run 22 (commit 2e7618d). Both are routed,
+streamed out and through a full sign-off run recorded in
+`runs/signoff.csv`. The partition's run fails on clock-pin slew on two
+leaves whose buffers stood far from their registers (98.5 ps on 25 pins,
+against 60) and on one scan input's hold (-2.7 ps). The top's run passes
+DRC, LVS, equivalence, the bench, gate-level simulation and power; it
+fails on setup (-30.0 ps, one clock-gate enable), hold on port paths
+(-32.5 ps), slew (80 pins), clock-pin slew and port skew, supply drop
+(2.50% against its 1.7% share) and on the partition's result; its rtl
+proof and crossings, which failed on register names that run 22's
+synthesis changed, pass after a configuration fix (commit 0eaff32). Of the
+own checks, skew through the hierarchy (389.3 ps against 100), flat timing
+and the IR sum (2.76%) fail; idle power (14.14% at the top), gating, scan
+shift, the four-state reset, the floorplan rules and the SLVT check pass.
+The top has no ECO stage that finishes. Run 23, with repeaters at the
+partitions' clock pins and leaf buffers for far partition leaves, is under
+way. Every open item is listed in `signoff/pending`, and the runs are
+recorded in `runs/` (run 22's sign-off in `runs/crux_ssr_backend_06.rst`).
 
 ## Targets and results
 
@@ -45,20 +47,24 @@ built from commit 1d0bad4, and run 22 (both levels) from commit 2e7618d.
 | Partition static drop | 0.8% (share of 2.5%) | 0.26% | run 22 |
 | Partition DRC, LVS, equivalence | clean | clean | run 22 |
 | Partition rtl proof | pass | pass | run 22 |
-| Partition idle standard-cell power | 15% of full load | 2.20% (0.036 of 1.656 mW) | run 13, `scripts/idle_power.py` |
-| Flops behind clock gates, partition | 90% | 95.6% | run 13, `scripts/gating_ratio.py` |
-| Flops behind clock gates, whole design | 90% | 99.6% (426 gates at the top) | runs 13 and 15, `scripts/gating_ratio.py` |
-| Partition scan shift | 8 chains | 8 of 8 shift | run 13, `scripts/scan_shift.py` |
+| Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.634 mW) | run 22, `scripts/idle_power.py` |
+| Flops behind clock gates, partition | 90% | 95.6% | run 22, `scripts/gating_ratio.py` |
+| Flops behind clock gates, whole design | 90% | 99.6% | run 22, `scripts/gating_ratio.py` |
+| Partition scan shift | 8 chains | 8 of 8 shift | run 22, `scripts/scan_shift.py` |
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 22 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
-| Top setup and hold, flow's extraction | 0 or more | -30.0 ps, -37.0 ps (routed, no ECO) | run 22 |
+| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | setup -30.0 ps (1 endpoint), hold -32.5 ps at SS, -29.8 ps at FF (open, no ECO) | run 22 |
+| Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 22 |
+| Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 22, `scripts/ir_sum.py` |
+| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean (rtl proof and crossings with commit 0eaff32's names, `--only` run) | run 22 |
 | Top global route | no overflow | 0 | run 22 |
 | Top detailed route | no violations | 0 router violations (26,061 after the first iteration) | run 22 |
-| Skew through the hierarchy | 100 ps | 299.9 ps at SS, 208.0 ps at FF | run 21, `scripts/flat_timing.py` |
-| Flat setup and hold, both levels | 0 or more | setup -56.8 ps (func SS), hold -81.7 ps (SS) and -67.2 ps (FF) | run 21, `scripts/flat_timing.py` |
-| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 21, `scripts/scan_shift.py` |
-| No SLVT instance | none | none in the 18 netlists and databases built | run 21, `scripts/no_slvt.py` |
+| Skew through the hierarchy | 100 ps | 389.3 ps at SS, 282.6 ps at FF (open) | run 22, `scripts/flat_timing.py` |
+| Flat setup and hold, both levels | 0 or more | setup -55.5 ps (func SS), hold -0.1 ps (SS) and -16.2 ps (FF) (open) | run 22, `scripts/flat_timing.py` |
+| Top and die idle standard-cell power | 15% of full load | top 14.14%, die 7.29% | run 22, `scripts/idle_power.py` |
+| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 22, `scripts/scan_shift.py` |
+| No SLVT instance | none | none in the 18 netlists and databases built | run 22, `scripts/no_slvt.py` |
 | Partition cells | 24,000 estimate, 48,000 ceiling | 50,464 synthesized, 45,369 logic | run 22 |
 | Top's own cells | 18,000 estimate, 36,000 ceiling | 54,711 synthesized, 50,020 logic | run 15 |
 
