@@ -79,8 +79,8 @@ Run 22 rebuilt both levels from synthesis on a new machine (commit
 2e7618d); the partition's figures are sign-off's, the top's the flow's own
 on the routed database (route.figures and the stage log), its DRC figure
 the router's. The top's finish stage started after the flow changes that
-run 22's trials led to were committed, and its sign-off run has not been
-made.
+run 22's trials led to were committed. The top's sign-off run on run 22 is
+in ``crux_ssr_backend_06.rst``.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.
