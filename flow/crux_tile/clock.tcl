@@ -45,6 +45,27 @@ set cts(repair_tns)        100
 set cts(hold_cells)        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------------------
+# Latency balancing
+# ---------------------------------------------------------------------------
+
+# The tree builder balances each gate's subtree on its own. Alone, on its
+# own extraction at SS, run 22's partition registers spread 83.0 ps (353.5 to
+# 436.5 ps), most of the 100 ps that skew through the hierarchy may take.
+# After the SRAM pins are attached, the latencies are balanced as at the top
+# (balance_latency in flow/lib/clock.tcl), with the same cells and steps: on
+# run 23's placement the estimated spread went from 81.8 to 59.9 ps, with 46
+# delay cells on 44 leaf nets.
+set cts(balance_clock)     core_clk
+set cts(balance_quantile)  0.9
+set cts(balance_tolerance) 30.0
+set cts(delay_cell)        HB4xp67_ASAP7_75t_R
+set cts(delay_step)        87.0
+set cts(trim_cell)         BUFx2_ASAP7_75t_R
+set cts(trim_step)         18.0
+set cts(leaf_cell)         BUFx8_ASAP7_75t_R
+set cts(leaf_step)         36.0
+
+# ---------------------------------------------------------------------------
 # Macro clock pins
 # ---------------------------------------------------------------------------
 
@@ -135,4 +156,6 @@ proc attach_macro_clocks {port} {
       incr index
     }
   }
+  read_built_constraints -placement
+  balance_latency
 }
