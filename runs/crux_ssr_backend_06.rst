@@ -179,11 +179,20 @@ levels' final netlists and extractions::
 
 Two things make the 389 ps, each larger than the 100 ps limit:
 
-- Inside each partition the registers spread 184 to 209 ps at SS. The
-  partition's tree is built by the tree builder with its gates, and unlike
-  the top's it has no latency-balancing step; its own report reads 128.7 ps
-  of skew at SS from a register at 307.9 ps to an SRAM clock pin at
-  436.5 ps.
+- Inside each partition the registers spread 184 to 209 ps at SS. Alone,
+  on its own extraction and SDC at SS, run 22's routed partition spreads
+  only 83.0 ps (353.5 to 436.5 ps, an own OpenSTA query of
+  ``all_registers -clock_pins`` arrivals). The rest is suspected, by
+  reasoning only, to come from the slow edges at the partitions' clock pins
+  in the flat timing (u_tile_6's gate output reads 525.4 ps of slew at
+  sign-off), which reach each partition's root gates and buffers
+  differently; run 23's repeaters beside the pins address them. The
+  partition's tree also has no latency-balancing step. A trial of the
+  top's balancing on run 23's partition tree stage (4 threads, scratch
+  folder) brought the estimated spread at SS from 81.8 ps (388.3 to
+  470.1 ps) to 59.9 ps (410.1 to 470.1 ps) with 46 delay cells on 44 leaf
+  nets, setup +32.3 ps against +31.7; it is committed (7f66a22) for the run
+  after run 23.
 - Between partitions the clock pins differ by about 190 ps (u_tile_7's
   registers start at 709.1 ps, u_tile_6's at 901.0 ps). Run 22's top
   balanced them on placement estimates in which the partitions' pins, each
