@@ -213,3 +213,16 @@ with the sign-off run's DRC windows and the own checks (load up to 19 on
 after 75 minutes, against run 22's 4,129 s for the whole route, and would
 have hit the stage's 5,400 s limit. It was stopped and started again
 alone on its 8 threads.
+
+The partition's run 23, alone on the machine: tree 248 s, global route
+with no overflow, detailed route 15,578, 2,345, 1,779 and 79 violations in
+its first four iterations and 0 at the end, setup +54.2 ps and hold
++3.1 ps on the flow's final extraction (run 22: +51.9 ps), 56,570 cells.
+The tree stage gave 21 groups of registers leaf buffers of their own: 12
+on trunk nets and 9 on far leaves (21.9 to 48.0 um from their drivers).
+An own OpenROAD query of the clock-pin slew at TT on the final database
+and extraction read at most 54.2 ps (an SRAM clock pin) and 38.6 ps on a
+register, against run 22's 98.5 ps. The partition's sign-off run on run
+23 was started in the separate checkout, where the lock check has no
+reference to compare against and reports N/A; its figures are not in
+``runs/signoff.csv``.
