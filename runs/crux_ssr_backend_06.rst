@@ -218,8 +218,8 @@ The partition's run 23, alone on the machine: tree 248 s, global route
 with no overflow, detailed route 15,578, 2,345, 1,779 and 79 violations in
 its first four iterations and 0 at the end, setup +54.2 ps and hold
 +3.1 ps on the flow's final extraction (run 22: +51.9 ps), 56,570 cells.
-The tree stage gave 21 groups of registers leaf buffers of their own: 12
-on trunk nets and 9 on far leaves (21.9 to 48.0 um from their drivers).
+The tree stage gave 94 registers on 20 nets leaf buffers of their own: 11
+trunk nets and 9 far leaves (21.9 to 48.0 um from their drivers).
 An own OpenROAD query of the clock-pin slew at TT on the final database
 and extraction read at most 54.2 ps (an SRAM clock pin) and 38.6 ps on a
 register, against run 22's 98.5 ps. The partition's sign-off run on run
