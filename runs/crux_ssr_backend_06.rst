@@ -223,6 +223,19 @@ trunk nets and 9 far leaves (21.9 to 48.0 um from their drivers).
 An own OpenROAD query of the clock-pin slew at TT on the final database
 and extraction read at most 54.2 ps (an SRAM clock pin) and 38.6 ps on a
 register, against run 22's 98.5 ps. The partition's sign-off run on run
-23 was started in the separate checkout, where the lock check has no
-reference to compare against and reports N/A; its figures are not in
-``runs/signoff.csv``.
+23 (``signoff run signoff/crux_tile.toml -j 4 --record``) was made in the
+separate checkout, where the lock check has no reference to compare
+against and reports N/A; its figures are therefore not copied into
+``runs/signoff.csv``. Lines from it, 42 minutes in::
+
+    PASS  size, structure, grid, equiv, lvs, crossings, parasitics,
+          electrical, corners, placement, power, exceptions, constrained,
+          sdc, rtl, ir
+    FAIL  slack        36 of 37 items passed, 1211 s
+            fail pending/*: nothing fails under the pending row crux_tile:slack: remove the row
+    FAIL  clocks       10 of 11 items passed, 2006 s
+            fail pending/*: nothing fails under the pending row crux_tile:clocks: remove the row
+
+Run 23's partition thus meets hold and clock-pin slew at every corner, and
+the two rows are gone from ``signoff/pending``. The top has still to be
+rebuilt on it; its run 23 had reached placement when this was written.
