@@ -236,6 +236,31 @@ against and reports N/A; its figures are therefore not copied into
     FAIL  clocks       10 of 11 items passed, 2006 s
             fail pending/*: nothing fails under the pending row crux_tile:clocks: remove the row
 
-Run 23's partition thus meets hold and clock-pin slew at every corner, and
-the two rows are gone from ``signoff/pending``. The top has still to be
-rebuilt on it; its run 23 had reached placement when this was written.
+The run ended::
+
+    SIGNOFF FAIL crux_tile (not signed off): 24 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: ... setup_slack_ns=0.056197 hold_slack_ns=0.002332 ... cell_area_um2=7566.4 ...
+
+Its only failures are the two stale rows of the checkout's older
+``signoff/pending``. Run 23's partition thus meets setup (+56.2 ps) and hold
+(+2.3 ps) and clock-pin slew at every corner, and the two rows are gone
+from ``signoff/pending``.
+
+The top's run 23 on these views, through its tree stage (place 0.8 ps,
+62,186 cells; tree 733 s)::
+
+    block clock: 8 repeaters beside the partitions' clock pins
+    balance: 14606 sinks on 1307 nets, 339.6 to 1153.6 ps, target 748.4 ps
+    balance: 47 delay cells ahead of 67 gates
+    balance: 940 delay cells on 246 leaf nets
+
+Setup after the tree's repair is -124.3 ps (TNS -268.0 ps, 5 endpoints),
+2,079 hold buffers, hold +5.6 ps on estimates. The worst path is the one
+that run 22's trial left at -33.5 ps: u_tile_0's scan_out[7] to the top's
+scan_out[11] port in func, where the partition's view now gives 710.4 ps
+from its clock pin to scan_out[7] at SS, and the output budget is taken from
+the u_result_fifo register nearest the mean clock arrival (1,936.6 ps) while
+the partition's pin arrives at 749.5 ps behind its new repeater. Partition
+clock pins now read 33 ps of slew (u_tile_0). The global route was running
+at the end of this record; the output budget of the partitions' scan
+outputs in func is the next thing to read.

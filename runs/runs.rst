@@ -40,7 +40,8 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 22    crux_tile   sign-off     +51.9     0         -2.7       0          56,615    0     7,570        ``crux_ssr_backend_05.rst``
 22    crux_ssr    GDS          -30.0     -31.0     -37.0      0          70,013    0     10,619       ``crux_ssr_backend_05.rst``
 22    crux_ssr    sign-off     -30.0     -30.0     -32.5      0          70,013    0     10,434       ``crux_ssr_backend_06.rst``
-23    crux_tile   routed       +54.2     0         +3.1       0          56,570    0     7,643        ``crux_ssr_backend_06.rst``
+23    crux_tile   sign-off     +56.2     0         +2.3       0          56,570    0     7,566        ``crux_ssr_backend_06.rst``
+23    crux_ssr    clock tree   -124.3    -268.0    +5.6       --         67,987    --    10,420       ``crux_ssr_backend_06.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -87,8 +88,9 @@ in ``crux_ssr_backend_06.rst``.
 Run 22's top sign-off row holds sign-off's figures (TNS is the sum over its
 one failing setup endpoint; cell area leaves out the partitions). Run 23 is
 the partition rebuilt from its clock tree on with the flow of commit
-c069327, in a separate checkout with its own build folder; its figures are
-the flow's own on the final database, its DRC figure the router's.
+c069327, in a separate checkout with its own build folder, and the top on
+it from synthesis; the partition's figures are from its unrecorded
+sign-off run there (lock not applicable), the top's the flow's own.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.
