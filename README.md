@@ -32,7 +32,9 @@ The top has no ECO stage that finishes. Run 23 rebuilt the partition
 with leaf buffers for far leaves: its worst clock-pin slew is 54.2 ps at
 TT, and its sign-off run, made in a separate checkout and not recorded,
 passes slack and clocks; the top's run 23, with repeaters at the
-partitions' clock pins, had reached placement at the time of writing. Every open item is listed in `signoff/pending`, and the runs are
+partitions' clock pins (33 ps of slew there), reads -124.3 ps after its
+tree on the partitions' scan outputs and was in global route at the time
+of writing. Every open item is listed in `signoff/pending`, and the runs are
 recorded in `runs/` (run 22's sign-off in `runs/crux_ssr_backend_06.rst`).
 
 ## Targets and results
