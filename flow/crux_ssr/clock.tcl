@@ -69,48 +69,259 @@ set cts(leaf_step)         36.0
 set cts(scan_leaf_band)    20.0
 set cts(scan_flop_band)    5.0
 
-# Each partition's clock gate stands near the clock root, and its net
-# reaches the partition's pin over up to 350 um. In run 22 the tree's last
-# repeater stood 169 um from u_tile_0's pin, which then read 405 ps of slew
-# at SS (the limit is 320) and 771 ps of arrival. A repeater beside each
-# partition's clock pin, on the spine side of the pin's edge, drives only the
-# stub; it is placed before the latencies are balanced, so that the
-# balancing counts it.
-set cts(block_repeater)    BUFx12_ASAP7_75t_L
+# Each partition's clock gate is a sink of the register tree, wherever the
+# placer put it, and its net then runs up to 350 um to the partition's pin
+# through the buffers that the tree's net repair adds. In run 23's tree the
+# partitions' pins arrived at 469 to 750 ps at SS (u_tile_0 behind six
+# BUFx4f to BUFx24 wire buffers), so their registers, 400.9 ps further in,
+# spread from 870 to 1,150 ps against a target of 748 for the top's. After
+# the tree, the partitions' gates move to a hub beside the clock port's
+# buffer, in line with the port, fed from the port's net by a buffer of
+# their own, and each gate
+# drives its partition's pin through repeaters at most cts(block_step) um
+# apart, along the spine and then across it to the pin, the first of them
+# beside the gate. On run 23's tree, BUFx16f every 100 um brought
+# u_tile_0's pin to 506.7 ps (BUFx12 every 70 um: 569.7; BUFx24 every 120
+# um: 528.6). The balancing then delays the nearer partitions behind their
+# last repeater, and its target is raised to the latest partition where
+# that lies above the quantile.
+set cts(block_hub_buffer)  BUFx12_ASAP7_75t_L
+set cts(block_repeater)    BUFx16f_ASAP7_75t_L
+set cts(block_step)        100.0
 set cts(block_pin_offset)  2.0
 
-proc repeat_block_clock_pins {port} {
-  global cts design
-  set block [ord::get_db_block]
-  set index 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $design(blocks)} continue
-    set iterm [$inst findITerm $port]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set body [$inst getBBox]
-    set offset [expr {round($cts(block_pin_offset) * [$block getDbUnitsPerMicron])}]
-    if {$y - [$body yMin] < [$body yMax] - $y} {
-      set y [expr {[$body yMin] - $offset}]
-    } else {
-      set y [expr {[$body yMax] + $offset}]
+# Driver of a net's signal, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    insert_buffer -buffer_cell $cts(block_repeater) \
-      -load_pins [get_pins [$inst getName]/$port] -location [list [microns $x] [microns $y]] \
-      -buffer_name block_clock_repeater_$index -net_name block_clock_net_$index
+  }
+  return NULL
+}
+
+proc inst_location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+# Point at distance `along` on the path from (x0, y0) that runs in x first
+# and then in y to (x1, y1)
+proc path_point {x0 y0 x1 y1 along} {
+  set dx [expr {abs($x1 - $x0)}]
+  if {$along <= $dx} {
+    return [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y0]
+  }
+  set rest [expr {$along - $dx}]
+  return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+}
+
+# The hub: the port's net and a point in line with the port, which stands
+# in the middle channel, at the height of the port's buffer; the placer
+# left that buffer up to 70 um aside (run 22).
+proc block_hub {port} {
+  set block [block]
+  set root_net [[$block findBTerm $port] getNet]
+  set port_buffer NULL
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL"} {
+    error "block clock: no buffer on port $port"
+  }
+  set port_box [[$block findBTerm $port] getBBox]
+  set hub_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set hub_y [expr {[lindex [inst_location $port_buffer] 1] + 4.0}]
+  return [list $root_net $hub_x $hub_y]
+}
+
+# Each partition with its clock gate, any buffers between them removed
+proc block_gates {port} {
+  global design
+  set gates {}
+  set removed 0
+  foreach inst [sort_by_name [macro_insts]] {
+    if {[[$inst getMaster] getName] ni $design(blocks)} continue
+    set pin_iterm [$inst findITerm $port]
+    set net [$pin_iterm getNet]
+    set chain {}
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        error "block clock: [$inst getName]/$port has no clock gate ahead of it"
+      }
+      set ahead [$driver getInst]
+      set master [[$ahead getMaster] getName]
+      if {[string match ICG* $master]} break
+      if {![regexp {^(BUF|HB)} $master]} {
+        error "block clock: $master [$ahead getName] ahead of [$inst getName]/$port"
+      }
+      lappend chain $ahead
+      set net [[$ahead findITerm A] getNet]
+    }
+    set gate_net [[$ahead findITerm GCLK] getNet]
+    $pin_iterm disconnect
+    $pin_iterm connect $gate_net
+    foreach buffer $chain {
+      set out_net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {![llength [$out_net getITerms]] && ![llength [$out_net getBTerms]]} {
+        odb::dbNet_destroy $out_net
+      }
+      incr removed
+    }
+    lappend gates [list $inst $ahead]
+  }
+  if {$removed} {
+    puts "block clock: $removed buffers removed between the gates and the partitions"
+  }
+  return $gates
+}
+
+# Before the tree: the partitions' gates and the registers that drive their
+# enables move to the hub, and the gates leave the clock net, so that the
+# tree builder puts the enable registers on a leaf at the hub and leaves
+# the gates to the trunks. With the gates moved only after the tree, their
+# enable registers stayed where the placer had put them, up to 300 um
+# away, and two enables missed by 56.6 and 46.3 ps (trial on run 22's
+# placement).
+proc detach_macro_clocks {port} {
+  global cts
+  set cts(macro_pins) {}
+  lassign [block_hub $port] root_net hub_x hub_y
+  set index 0
+  foreach entry [block_gates $port] {
+    set gate [lindex $entry 1]
+    set x [expr {$hub_x + 2.0 * ($index % 4) - 3.0}]
+    set y [expr {$hub_y + ($index < 4 ? 2.0 : -2.0)}]
+    $gate setLocation [dbu $x] [dbu $y]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] disconnect
+    # The enable register has only QN, so an inverter may stand between.
+    set step [expr {$index < 4 ? 2.0 : -2.0}]
+    set driver [net_driver [[$gate findITerm ENA] getNet]]
+    while {1} {
+      if {$driver eq "NULL"} {
+        error "block clock: [$gate getName] has no enable register"
+      }
+      set ahead [$driver getInst]
+      set y [expr {$y + $step}]
+      $ahead setLocation [dbu $x] [dbu $y]
+      $ahead setPlacementStatus PLACED
+      if {[$ahead findITerm CLK] ne "NULL"} break
+      if {![regexp {^(BUF|INV)} [[$ahead getMaster] getName]]} {
+        error "block clock: [[$ahead getMaster] getName] [$ahead getName] ahead of [$gate getName]/ENA"
+      }
+      set driver [net_driver [[$ahead findITerm A] getNet]]
+    }
     incr index
   }
-  puts "block clock: $index repeaters beside the partitions' clock pins"
+  puts "block clock: $index gates and their enable registers at the hub"
+}
+
+proc trunk_block_clocks {port} {
+  global cts design
+  lassign [block_hub $port] root_net hub_x hub_y
+  set gates [block_gates $port]
+
+  # The gates on a buffer of their own from the port's net
+  set clock_pins {}
+  foreach entry $gates {
+    set gate [lindex $entry 1]
+    set clock_iterm [$gate findITerm CLK]
+    if {[$clock_iterm getNet] ne "NULL"} {
+      $clock_iterm disconnect
+    }
+    $clock_iterm connect $root_net
+    lappend clock_pins [get_pins [$gate getName]/CLK]
+  }
+  insert_buffer -buffer_cell $cts(block_hub_buffer) -load_pins $clock_pins \
+    -location [list $hub_x $hub_y] -buffer_name block_clock_hub -net_name block_clock_hub_net
+
+  # Repeaters from each gate to its partition's pin
+  set offset $cts(block_pin_offset)
+  set repeaters 0
+  foreach entry $gates index [lsearch -all $gates *] {
+    lassign $entry inst gate
+    set box [[$inst findITerm $port] getBBox]
+    set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set body [$inst getBBox]
+    if {[dbu $pin_y] - [$body yMin] < [$body yMax] - [dbu $pin_y]} {
+      set pin_y [expr {[microns [$body yMin]] - $offset}]
+    } else {
+      set pin_y [expr {[microns [$body yMax]] + $offset}]
+    }
+    lassign [inst_location $gate] gate_x gate_y
+    set length [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]
+    set between [expr {max(0, int(ceil($length / $cts(block_step))) - 1)}]
+    set spacing [expr {$length / ($between + 1)}]
+    # insert_buffer appends a number to the names it is given, so each new
+    # repeater is found as the driver of the pin that it took over.
+    set load [$inst findITerm $port]
+    # The last repeater stands beside the gate, whose ICGx1 would otherwise
+    # drive a whole step of wire.
+    for {set k 0} {$k <= $between + 1} {incr k} {
+      if {$k == 0} {
+        set point [list $pin_x $pin_y]
+      } elseif {$k <= $between} {
+        set point [path_point $gate_x $gate_y $pin_x $pin_y [expr {($between + 1 - $k) * $spacing}]]
+      } else {
+        set point [path_point $gate_x $gate_y $pin_x $pin_y 2.0]
+      }
+      insert_buffer -buffer_cell $cts(block_repeater) \
+        -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -location $point -buffer_name block_clock_repeater_${index}_$k \
+        -net_name block_clock_net_${index}_$k
+      set load [[[net_driver [$load getNet]] getInst] findITerm A]
+      incr repeaters
+    }
+    puts [format "block clock: %s gate at the hub, %.0f um to the pin, %d repeaters" \
+      [$inst getName] $length [expr {$between + 2}]]
+  }
+  puts "block clock: $repeaters repeaters"
+}
+
+# The balancing target is the quantile of all arrivals, raised to the
+# latest partition's registers where they lie above it, since no cell can
+# bring a partition earlier.
+proc raise_balance_quantile {} {
+  global cts design
+  set insertion [block_insertion]
+  set arrivals {}
+  set latest_block 0.0
+  foreach pin [all_registers -clock $cts(balance_clock) -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $design(blocks)} {
+      set arrival [expr {$arrival + $insertion}]
+      set latest_block [expr {max($latest_block, $arrival)}]
+    }
+    lappend arrivals $arrival
+  }
+  set sorted [lsort -real $arrivals]
+  set below [llength [lsearch -all -exact -real [lmap a $sorted {expr {$a <= $latest_block}}] 1]]
+  set quantile [expr {double(max(0, $below - 1)) / ([llength $sorted] - 1)}]
+  puts [format "balance: latest partition %.1f ps, quantile %.3f, set %.3f" \
+    $latest_block $quantile $cts(balance_quantile)]
+  if {$quantile > $cts(balance_quantile)} {
+    set cts(balance_quantile) $quantile
+  }
 }
 
 # The hook after the tree: the top has no SRAM clock pins to attach, so it
-# puts repeaters at the partitions' clock pins, balances latencies and
-# orders the chains there.
+# builds the partitions' clock trunks, balances latencies and orders the
+# chains there.
 proc attach_macro_clocks {port} {
-  repeat_block_clock_pins $port
+  trunk_block_clocks $port
   read_built_constraints -placement
   estimate_parasitics -placement
+  foreach inst [sort_by_name [macro_insts]] {
+    puts [format "block clock: %s pin at %.1f ps" [$inst getName] \
+      [get_property [get_pins [$inst getName]/$port] arrival_max_rise]]
+  }
+  raise_balance_quantile
   balance_latency
   order_scan_by_leaf
 }
