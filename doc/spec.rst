@@ -505,12 +505,16 @@ route.
 =======================
 
 The core clock enters on the south edge in the channel between columns 1 and
-2 and rises to the root gates at the spine centre. The top's clock tree
-balances the partitions' clock pins against their internal insertion delay,
-as their timing views state it, and delay cells ahead of early leaves then
-balance the gated branches against the free ones, so that the skew over all core-domain
-registers through the hierarchy is 100 ps or less. This is measured by the
-project's flat timing script.
+2 and rises into the spine. The eight tile clock gates and their enable
+registers stand together in line with the clock port, fed from the port by
+a buffer of their own, and each gate drives its tile's clock pin through a
+chain of repeaters at most 100 um apart. The top's register tree is built
+from the same port. Delay cells then bring every tile's registers (pin
+arrival plus the internal insertion delay that the tile's timing view
+states) and the top's own leaves, gated and free, to the arrival of the
+latest tile, so that the skew over all core-domain registers through the
+hierarchy is 100 ps or less. This is measured by the project's flat timing
+script.
 
 Idle standard-cell power must be at most 15% of full-load power. Both are
 measured at the typical corner on the final netlist, full load in the

@@ -42,6 +42,9 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 22    crux_ssr    sign-off     -30.0     -30.0     -32.5      0          70,013    0     10,434       ``crux_ssr_backend_06.rst``
 23    crux_tile   sign-off     +56.2     0         +2.3       0          56,570    0     7,566        ``crux_ssr_backend_06.rst``
 23    crux_ssr    clock tree   -124.3    -268.0    +5.6       --         67,987    --    10,420       ``crux_ssr_backend_06.rst``
+24    crux_tile   sign-off     +24.6     0         +3.7       0          56,580    0     7,571        ``crux_ssr_backend_07.rst``
+24    crux_ssr    clock tree   -6.7      -6.7      +6.0       --         68,629    --    10,486       ``crux_ssr_backend_07.rst``
+24    crux_ssr    glob. route  -12.2     -12.9     +15.0      0          71,095    --    10,746       ``crux_ssr_backend_07.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -91,6 +94,12 @@ the partition rebuilt from its clock tree on with the flow of commit
 c069327, in a separate checkout with its own build folder, and the top on
 it from synthesis; the partition's figures are from its unrecorded
 sign-off run there (lock not applicable), the top's the flow's own.
+
+Run 24 is the partition rebuilt from its clock tree with the flow of
+commit 7f66a22 (latency balancing after the SRAM clock pins are attached)
+and recorded with sign-off's figures, and the top on it from its floorplan
+with the partitions' clock trunks of commit 484b72f; the top's figures are
+the flow's own.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.

@@ -13,29 +13,25 @@ ASAP7 with RVT and LVT cells only.
 ![crux_ssr routed](runs/crux_ssr_route.png)
 
 **The design is not signed off.** Both levels are implemented at 1.176 ns
-on ASAP7 RVT and LVT cells, and both were rebuilt from an empty build
-folder on a new machine in run 22 (commit 2e7618d). Both are routed,
-streamed out and through a full sign-off run recorded in
-`runs/signoff.csv`. The partition's run fails on clock-pin slew on two
-leaves whose buffers stood far from their registers (98.5 ps on 25 pins,
-against 60) and on one scan input's hold (-2.7 ps). The top's run passes
-DRC, LVS, equivalence, the bench, gate-level simulation and power; it
-fails on setup (-30.0 ps, one clock-gate enable), hold on port paths
-(-32.5 ps), slew (80 pins), clock-pin slew and port skew, supply drop
-(2.50% against its 1.7% share) and on the partition's result; its rtl
-proof and crossings, which failed on register names that run 22's
-synthesis changed, pass after a configuration fix (commit 0eaff32). Of the
-own checks, skew through the hierarchy (389.3 ps against 100), flat timing
-and the IR sum (2.76%) fail; idle power (14.14% at the top), gating, scan
-shift, the four-state reset, the floorplan rules and the SLVT check pass.
-The top has no ECO stage that finishes. Run 23 rebuilt the partition
-with leaf buffers for far leaves: its worst clock-pin slew is 54.2 ps at
-TT, and its sign-off run, made in a separate checkout and not recorded,
-passes slack and clocks; the top's run 23, with repeaters at the
-partitions' clock pins (33 ps of slew there), reads -124.3 ps after its
-tree on the partitions' scan outputs and was in global route at the time
-of writing. Every open item is listed in `signoff/pending`, and the runs are
-recorded in `runs/` (run 22's sign-off in `runs/crux_ssr_backend_06.rst`).
+on ASAP7 RVT and LVT cells. The partition `crux_tile` passes sign-off
+(run 24, SIGNOFF PASS with setup +24.6 ps and hold +3.7 ps, recorded in
+`runs/signoff.csv`). The top's last full sign-off run is run 22's, which
+passes DRC, LVS, equivalence, the bench, gate-level simulation and power,
+and fails on setup (-30.0 ps, one clock-gate enable), hold on port paths
+(-32.5 ps), slew (80 pins), clock-pin slew, port skew and supply drop
+(2.50% against its 1.7% share). Run 22's own checks fail on skew through
+the hierarchy (389.3 ps against 100), flat timing and the IR sum (2.76%),
+and pass idle power (14.14% at the top), gating, scan shift, the
+four-state reset, the floorplan rules and the SLVT check. Most of that
+skew came from the partitions' clocks, whose gates the placer had spread
+along the spine: run 24 rebuilt the top on the signed-off partition with
+the partitions' gates at a hub beside the clock port and a repeater chain
+to each partition. Its tree reads -6.7 ps of setup (run 23: -124.3 ps),
+and its global route has no overflow, -12.2 ps of setup and +15.0 ps of
+hold; its detailed route was running at the time of writing, so run 24's
+top has no sign-off or own-check figures yet. The top has no ECO stage
+that finishes. Every open item is listed in `signoff/pending`, and the
+runs are recorded in `runs/` (run 24 in `runs/crux_ssr_backend_07.rst`).
 
 ## Targets and results
 
@@ -43,19 +39,21 @@ Figures are sign-off's unless a script is named. Run numbers refer to
 `runs/runs.rst`; run 13 was built from commit 9376822 (RTL of 2937603), and
 run 20 rebuilt it with the same figures from commit 1039a24. Run 21 was
 built from commit 1d0bad4, and run 22 (both levels) from commit 2e7618d.
+Run 24's partition was built from commit 83b4179 and its top from commit
+484b72f.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup and hold, SS/FF, 5% OCV | 0 or more | setup +51.9 ps; hold -2.7 ps at SS on 1 endpoint, +2.2 ps at FF (run 22); met in run 23's unrecorded sign-off run | runs 22, 23 |
-| Partition clock-pin slew at TT | 60 ps | 98.5 ps on 25 of 6,257 pins (run 22); met in run 23's unrecorded sign-off run (54.2 ps by an own query) | runs 22, 23 |
-| Partition static drop | 0.8% (share of 2.5%) | 0.26% | run 22 |
-| Partition DRC, LVS, equivalence | clean | clean | run 22 |
-| Partition rtl proof | pass | pass | run 22 |
+| Partition setup and hold, SS/FF, 5% OCV | 0 or more | setup +24.6 ps at SS; hold +3.7 ps at FF, +4.6 ps at SS | run 24 |
+| Partition clock-pin slew at TT | 60 ps | 29.2 ps | run 24 |
+| Partition static drop | 0.8% (share of 2.5%) | 0.26% | run 24 |
+| Partition DRC, LVS, equivalence | clean | clean | run 24 |
+| Partition rtl proof | pass | pass | run 24 |
 | Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.634 mW) | run 22, `scripts/idle_power.py` |
 | Flops behind clock gates, partition | 90% | 95.6% | run 22, `scripts/gating_ratio.py` |
 | Flops behind clock gates, whole design | 90% | 99.6% | run 22, `scripts/gating_ratio.py` |
 | Partition scan shift | 8 chains | 8 of 8 shift | run 22, `scripts/scan_shift.py` |
-| Mutants, partition all/control | 85% / 70% | 90% / 90% | run 22 |
+| Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
 | Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | setup -30.0 ps (1 endpoint), hold -32.5 ps at SS, -29.8 ps at FF (open, no ECO) | run 22 |
