@@ -27,8 +27,9 @@ groute-tile: cts-tile
 	  --outputs $(TILE)/groute.odb $(TILE)/groute.figures \
 	  -- $(OPENROAD) flow/stages/route.tcl
 
+# Run 24's detailed route took 4,860 s on 8 threads.
 route-tile: groute-tile
-	LEVEL=crux_tile ROUTE_STEP=detailed $(STAGE) $(TILE) route --time-limit 5400 \
+	LEVEL=crux_tile ROUTE_STEP=detailed $(STAGE) $(TILE) route --time-limit 9000 \
 	  --inputs $(OR_LIB) flow/stages/route.tcl $(TILE_BACKEND) $(TILE)/groute.odb \
 	  --outputs $(TILE)/route.odb $(TILE)/route.figures $(TILE)/route.png \
 	  -- $(OPENROAD) flow/stages/route.tcl
