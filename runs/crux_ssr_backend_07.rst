@@ -140,3 +140,18 @@ repair reached its 15 ps margin, where run 22's stopped at -27.0 ps.
 Not yet run on run 24's top: detailed routing (started), finish, GDS,
 sign-off and the own checks. Flat timing and skew through the hierarchy
 are therefore estimates from the trials above, not measurements.
+
+Own checks on the partition, run 24
+-----------------------------------
+
+Run one by one on run 24's partition, since the top's part of ``make
+own-checks`` waits for its GDS:
+
+=====================================  ==============================  ======
+Check                                  Figure                          Result
+=====================================  ==============================  ======
+``scripts/check_floorplan.py``         utilization 53.8%, 8 chains     PASS
+``scripts/gating_ratio.py``            5,981 of 6,257 flops, 95.6%     PASS
+``scripts/scan_shift.py crux_tile``    8 of 8 chains shift             PASS
+``scripts/idle_power.py crux_tile``    0.0343 of 1.6355 mW, 2.09%      PASS
+=====================================  ==============================  ======
