@@ -138,6 +138,11 @@ and SLVT cells (`scripts/no_slvt.py`).
   modelled.
 - The idle-power figure comes from a zero-delay, two-state simulation, so
   glitch power is left out.
+- Each partition's M6 supply bars run about 8 to 12 um past the top's
+  outermost M7 straps over it, where bank 0's SRAM and bank 3's register
+  file stand, so their ends are fed from one side. This follows from the
+  grid's settings and is not measured: sign-off's drop analysis gives each
+  partition's current at one node at its centre.
 - Synthesis merges the eight tile_rst_n registers of the top into one, which
   then drives the resets of all eight partitions across the die.
 
