@@ -137,7 +137,16 @@ registers and a 74.6 ps gating setup time. Setup came out 20 to 45 ps
 better after detailed routing in earlier runs. The global route's hold
 repair reached its 15 ps margin, where run 22's stopped at -27.0 ps.
 
-Not yet run on run 24's top: detailed routing (started), finish, GDS,
+Detailed routing started at 12 threads and, at the time of writing, was in
+its third iteration, as run 22's did at the same point::
+
+    [INFO DRT-0199]   Number of violations = 26693.     (run 22: 26,061)
+    [INFO DRT-0199]   Number of violations = 3244.      (run 22: 3,318)
+
+Global route's flow report lists three slew misses (worst _86484_/Y at
+353.6 ps against 320), where run 22's sign-off counted 80.
+
+Not yet run on run 24's top: the end of detailed routing, finish, GDS,
 sign-off and the own checks. Flat timing and skew through the hierarchy
 are therefore estimates from the trials above, not measurements.
 
