@@ -137,16 +137,24 @@ registers and a 74.6 ps gating setup time. Setup came out 20 to 45 ps
 better after detailed routing in earlier runs. The global route's hold
 repair reached its 15 ps margin, where run 22's stopped at -27.0 ps.
 
-Detailed routing started at 12 threads and, at the time of writing, was in
-its third iteration, as run 22's did at the same point::
+Detailed routing at 12 threads took 3 h 28 min and ended clean::
 
     [INFO DRT-0199]   Number of violations = 26693.     (run 22: 26,061)
     [INFO DRT-0199]   Number of violations = 3244.      (run 22: 3,318)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the flow's own extraction the routed top reads -27.4 ps of setup (TNS
+-80.6 ps, worst u_param_regs.band_y[1] to u_cull.center_y[15], then
+u_drain_seq.read_ptr to pixel_data outputs at -16.0 ps and less) and -28.7
+ps of hold (surfel_data[57] to u_ingress.hold_radius[9]), 8 to 15 ps worse
+than global route on setup and 44 ps on hold. The mean latency is 759.0 ps
+at SS. These are the paths that the ECO stage is for.
 
 Global route's flow report lists three slew misses (worst _86484_/Y at
 353.6 ps against 320), where run 22's sign-off counted 80.
 
-Not yet run on run 24's top: the end of detailed routing, finish, GDS,
+Not yet run on run 24's top: the ECO, finish, GDS,
 sign-off and the own checks. Flat timing and skew through the hierarchy
 are therefore estimates from the trials above, not measurements.
 

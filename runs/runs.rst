@@ -45,6 +45,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 24    crux_tile   sign-off     +24.6     0         +3.7       0          56,580    0     7,571        ``crux_ssr_backend_07.rst``
 24    crux_ssr    clock tree   -6.7      -6.7      +6.0       --         68,629    --    10,486       ``crux_ssr_backend_07.rst``
 24    crux_ssr    glob. route  -12.2     -12.9     +15.0      0          71,095    --    10,746       ``crux_ssr_backend_07.rst``
+24    crux_ssr    det. route   -27.4     -80.6     -28.7      0          71,095    0     10,746       ``crux_ssr_backend_07.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own

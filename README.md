@@ -28,8 +28,9 @@ along the spine: run 24 rebuilt the top on the signed-off partition with
 the partitions' gates at a hub beside the clock port and a repeater chain
 to each partition. Its tree reads -6.7 ps of setup (run 23: -124.3 ps),
 and its global route has no overflow, -12.2 ps of setup and +15.0 ps of
-hold; its detailed route was running at the time of writing, so run 24's
-top has no sign-off or own-check figures yet. The top has no ECO stage
+hold; its detailed route ended with no violations at -27.4 ps of setup
+and -28.7 ps of hold on the flow's extraction, and run 24's top has no
+ECO, GDS, sign-off or own-check figures yet. The top has no ECO stage
 that finishes. Every open item is listed in `signoff/pending`, and the
 runs are recorded in `runs/` (run 24 in `runs/crux_ssr_backend_07.rst`).
 
