@@ -65,7 +65,7 @@ signoff-tile: gds-tile
 TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/lib/scan.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
 TOP_SIGNOFF        := build/signoff/crux_ssr
 
-.PHONY: cts-top estimate-top groute-top route-top eco-top finish-top gds-top signoff-top
+.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top finish-top gds-top signoff-top
 
 cts-top: place-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) cts --time-limit 5400 \
@@ -97,19 +97,25 @@ route-top: groute-top
 	  -- env ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/stages/route.tcl
 
 eco-top: route-top
-	LEVEL=crux_ssr $(STAGE) $(TOP) eco --time-limit 5400 \
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco --time-limit 3600 \
 	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/stages/eco.tcl flow/crux_ssr/eco.tcl $(TOP_BACKEND) $(TOP)/route.odb \
-	  --outputs $(TOP)/eco.odb $(TOP)/eco.figures \
+	  --outputs $(TOP)/eco_edit.odb $(TOP)/eco_edit.def $(TOP)/eco_nets.txt \
 	  -- $(OPENROAD) flow/stages/eco.tcl
 
-# Run 21's ECO route was still at 1,356 violations in its second iteration
-# after 45 minutes, so the top finishes from the routed database until the
-# ECO routes in time; eco-top stays a target of its own.
-finish-top: route-top
+# The ECO's route reads the edited design from DEF in a session of its own,
+# with every other net held as fixed metal (flow/stages/eco_route.tcl).
+eco-route-top: eco-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco_route --time-limit 5400 \
+	  --inputs $(OR_LIB) flow/stages/eco_route.tcl $(TOP_BACKEND) \
+	    $(TOP)/eco_edit.def $(TOP)/eco_nets.txt \
+	  --outputs $(TOP)/eco.odb $(TOP)/eco.figures \
+	  -- $(OPENROAD) flow/stages/eco_route.tcl
+
+finish-top: eco-route-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) finish --time-limit 3600 \
-	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/route.odb \
+	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco.odb \
 	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  -- env FINISH_SOURCE=route $(OPENROAD) flow/stages/finish.tcl
+	  -- env FINISH_SOURCE=eco $(OPENROAD) flow/stages/finish.tcl
 
 gds-top: finish-top gds-tile
 	LEVEL=crux_ssr $(STAGE) $(TOP) gds --time-limit 3600 \

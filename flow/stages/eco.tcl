@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : timing repair and reroute on the routed database
+# eco.tcl : timing repair on the routed database, for eco_route.tcl
 # ----------------------------------------------------------------------------
 source flow/lib/openroad.tcl
 source flow/lib/checks.tcl
@@ -28,6 +28,13 @@ start_session $cts(corners)
 load_stage route
 set_dont_use $synth(dont_use)
 set_layers
+# The repairs estimate each net that they change from its placement; the
+# extraction then replaces the estimates of all other nets. Without an
+# estimate first, the repairs timed changed nets by wire load models
+# (EST-0027), which the kit does not define, that is, with no wire at all.
+source $kit(setrc)
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
 read_extracted_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -68,7 +75,6 @@ proc unchanged {inst} {
 # partition's pin over a long wire: at ICGx1 the route read up to 405 ps of
 # slew at those pins at the slow corner. Each such gate takes the smallest
 # size that brings its partition pin within the level's clock slew.
-global_route -start_incremental
 if {[info procs level_size_block_gates] ne ""} {
   level_size_block_gates
 }
@@ -80,13 +86,13 @@ if {[info procs level_size_block_gates] ne ""} {
 # Scan enable and test mode are constants under each mode's case analysis,
 # so the repairs after the tree never saw their slew (up to 575 ps at the
 # clock gates' SE pins). As at the tree, their nets are repaired with the
-# case analysis lifted, on placement estimates (repair_design does not
-# take extracted parasitics); the constraints and extraction are then read
-# again.
+# case analysis lifted, on the extraction (with placement estimates only
+# for the nets that the repair changes, as below); the constraints are then
+# read again, which restores the case analysis.
 unset_case_analysis [get_ports $cts(static_ports)]
-estimate_parasitics -placement
 repair_design
-read_extracted_constraints
+set ::clock_tree_built 1
+read_constraints
 
 # ---------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -119,6 +125,7 @@ foreach inst $locked {
 
 # Every net whose pins changed, or whose cells were resized or moved, loses
 # its wires and is routed again.
+set dirty [dict create]
 set changed {}
 foreach inst [[block] getInsts] {
   if {[unchanged $inst]} continue
@@ -137,6 +144,88 @@ foreach net [[block] getNets] {
     dict set dirty $name $net
   }
 }
+
+# The route holds every other wire as fixed metal (eco_route.tcl), so a
+# changed cell whose pins lie under another net's wires could not be
+# reached: run 24's first ECO route kept 14 violations (shorts and
+# end-of-line spacing on M2 and M3) from its third pass on. The nets whose
+# wires or vias on the lower layers pass over a changed cell are therefore
+# routed again too, with 0.2 um of margin round each cell for end-of-line
+# spacing. Cells are looked up in buckets of 5 um.
+proc nets_over_cells {cells layers margin_um} {
+  set bucket [expr {5 * [[block] getDbUnitsPerMicron]}]
+  set margin [expr {round($margin_um * [[block] getDbUnitsPerMicron])}]
+  set boxes [dict create]
+  foreach name $cells {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $area x0 y0 x1 y1
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend boxes "$i,$j" $area
+      }
+    }
+  }
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $layers} continue
+        set box [$shape getBox]
+        set sx0 [$box xMin]
+        set sy0 [$box yMin]
+        set sx1 [$box xMax]
+        set sy1 [$box yMax]
+        for {set i [expr {$sx0 / $bucket}]} {!$hit && $i <= $sx1 / $bucket} {incr i} {
+          for {set j [expr {$sy0 / $bucket}]} {!$hit && $j <= $sy1 / $bucket} {incr j} {
+            if {![dict exists $boxes "$i,$j"]} continue
+            foreach area [dict get $boxes "$i,$j"] {
+              lassign $area x0 y0 x1 y1
+              if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} break
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+set neighbours 0
+foreach net [nets_over_cells $changed {M1 M2 M3} 0.2] {
+  if {![dict exists $dirty [$net getName]]} {
+    dict set dirty [$net getName] $net
+    incr neighbours
+  }
+}
+puts "eco: $neighbours nets with wires over changed cells are routed again too"
 set rewired 0
 if {[info exists dirty]} {
   dict for {name net} $dirty {
@@ -148,72 +237,25 @@ if {[info exists dirty]} {
   }
 }
 puts "eco: [llength $changed] cells new, resized or moved, $rewired nets unrouted"
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 global_connect
 
 # ---------------------------------------------------------------------------
-# Detailed route
+# Hand-off to the route
 # ---------------------------------------------------------------------------
 
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# cell that the ECO did not touch, as in run 19. The nets of each cell that
-# the message names lose their wires too, and the route starts again.
-proc unroute_named_cells {text} {
-  set unrouted {}
-  foreach {match name} [regexp -all -inline {(\S+)/[A-Za-z0-9_]+} [string map {\\ {}} $text]] {
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        lappend unrouted [$net getName]
-      }
-    }
-  }
-  return $unrouted
+# The route runs in a session of its own that reads the edited design from
+# DEF (eco_route.tcl): on the database read here, the router crashed while
+# writing its access points back (dbITerm::setAccessPoint, on run 24's top).
+# The unrouted nets' names go with the DEF; their global route is made
+# there. An incremental global route in this session stopped the setup
+# repair with GRT-0703 once the changed nets were estimated from placement.
+if {![info exists dirty]} {
+  set dirty [dict create]
 }
-
-proc last_router_error {} {
-  set stream [open $::out/eco.log]
-  set found ""
-  foreach line [split [read $stream] "\n"] {
-    if {[string match *DRT-1231* $line]} {
-      set found $line
-    }
-  }
-  close $stream
-  return $found
+set stream [open $out/eco_nets.txt w]
+dict for {name net} $dirty {
+  puts $stream $name
 }
-
-set attempts 4
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]} break
-  set text "$message [last_router_error]"
-  if {$attempt >= $attempts || ![string match *DRT-1231* $text]} {
-    error "eco: detailed route failed after $attempt attempts: $message"
-  }
-  set unrouted [unroute_named_cells $text]
-  if {![llength $unrouted]} {
-    error "eco: DRT-1231 names no cell of the design: $text"
-  }
-  puts "eco: attempt $attempt stopped with DRT-1231, [llength $unrouted] nets unrouted: [join $unrouted { }]"
-}
-save_stage eco
-
-# ---------------------------------------------------------------------------
-# Timing on extracted wires
-# ---------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out/eco.spef
-foreach corner $cts(corners) {
-  read_spef -corner $corner $out/eco.spef
-}
-report_stage eco
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -digits 1 >> [stage_path eco rpt]
-report_worst_slack -min -digits 1
-report_figures eco
+close $stream
+save_stage eco_edit
+write_def $out/eco_edit.def

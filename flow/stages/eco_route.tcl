@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl : routes the nets that the ECO left without wires
+# ----------------------------------------------------------------------------
+source flow/lib/openroad.tcl
+source flow/lib/clock.tcl
+source flow/$level/clock.tcl
+
+# The edited design comes as DEF with the unrouted nets' names (eco.tcl).
+# Read from the database instead, the router crashed while it wrote its
+# access points back.
+start_session $cts(corners)
+read_physical
+read_def $out/eco_edit.def
+# DEF carries no core area, and read back the core became the bounding box
+# of the rows (77,755 um2 at run 24's top against 262,886). The floorplan's
+# core is the die less the level's core margin.
+if {![info exists fp(core_margin)]} {
+  error "eco: the level sets no fp(core_margin) to restore its core area from"
+}
+set die [[block] getDieArea]
+set margin [expr {round($fp(core_margin) * [[block] getDbUnitsPerMicron])}]
+set core [odb::Rect]
+$core init [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]
+[block] setCoreArea $core
+# Nor does it carry the supply connection rules, which are the grid stage's
+# (flow/stages/pdn.tcl); without them the finish stage left its fillers'
+# supply pins unconnected (ODB-0378).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_dont_use $synth(dont_use)
+set_layers
+
+set dirty [dict create]
+set stream [open $out/eco_nets.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name eq ""} continue
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of eco_nets.txt is not in the design"
+  }
+  dict set dirty $name $net
+}
+close $stream
+
+# ---------------------------------------------------------------------------
+# Detailed route of the unrouted nets alone
+# ---------------------------------------------------------------------------
+
+# The router's first three passes visit the whole die even when only a few
+# nets lack wires: run 22's partition trial took 30 minutes a pass for two
+# changed cells, and run 21's top ECO was still at 1,356 violations after
+# 42 minutes. Every net that keeps its wires is therefore held as a special
+# net for the route, with a copy of its wire's shapes as special wiring,
+# which the routers read as fixed metal and do not route; any guides that
+# it has are dropped, since the router refuses guides on a special net
+# (DRT-0218). Its own wire is detached from it meanwhile: run 24's first
+# full ECO route ended clean, but some held nets had lost their wires when
+# the router wrote its results back. After the route the copies go, each
+# held net is a plain net again and gets its own wire back.
+proc hold_routed_nets {dirty} {
+  set held {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $dirty [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        # Shapes are copied as drawn: a STRIPE box ends where the wire ends,
+        # where an unshaped one would be extended by half its width.
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$item cget -point]
+          odb::dbSBox_create $swire $via [$point x] [$point y] STRIPE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        }
+      }
+    }
+    $net clearGuides
+    $net setSpecial
+    $wire detach
+    lappend held [list $net $wire]
+  }
+  return $held
+}
+
+proc release_held_nets {held} {
+  set written {}
+  foreach pair $held {
+    lassign $pair net wire
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      lappend written $net
+      odb::dbWire_destroy [$net getWire]
+    }
+    $wire attach $net
+  }
+  # A wire that the router wrote for a held net is only its copy of the
+  # held shapes; the net keeps its own.
+  puts "eco: the router wrote wires for [llength $written] held nets, which were dropped"
+}
+
+# The wire length of the held nets before and after the route must agree.
+proc held_wire_length {held} {
+  set length 0
+  foreach pair $held {
+    set length [expr {$length + [[lindex $pair 1] length]}]
+  }
+  return $length
+}
+
+set held [hold_routed_nets $dirty]
+set held_length [held_wire_length $held]
+puts "eco: [llength $held] nets held with their wires, [dict size $dirty] nets to route"
+# The global route sees the held wires as blockages and routes only the
+# nets left, which are few: congestion does not stop it, and the detailed
+# route may leave a guide where it must.
+global_route -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+release_held_nets $held
+if {[held_wire_length $held] != $held_length} {
+  error "eco: the held nets' wire length changed in the route"
+}
+set unrouted {}
+dict for {name net} $dirty {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: nets left without wires: [join $unrouted { }]"
+}
+save_stage eco
+
+# The database is saved either way, for a look at what is left; the stage
+# fails while the router reports a violation.
+proc router_violations {path} {
+  if {![file exists $path]} {
+    error "eco: the router wrote no report $path"
+  }
+  set stream [open $path]
+  set count [llength [regexp -all -inline -line {^violation type:} [read $stream]]]
+  close $stream
+  return $count
+}
+set violations [router_violations $out/eco_drc.rpt]
+puts "eco: $violations router violations left"
+if {$violations > 0} {
+  error "eco: $violations router violations left, see $out/eco_drc.rpt"
+}
+
+# ---------------------------------------------------------------------------
+# Timing on extracted wires
+# ---------------------------------------------------------------------------
+
+read_built_constraints -placement
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $cts(corners) {
+  read_spef -corner $corner $out/eco.spef
+}
+report_stage eco
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -digits 1 >> [stage_path eco rpt]
+report_worst_slack -min -digits 1
+report_figures eco
