@@ -149,3 +149,45 @@ database. The trials that led there, all on run 24's routed top:
    (``[WARNING ODB-0378] Global connections are not set up``), so that its
    fillers' supply pins were left open: ``eco_route`` now restores both
    from the floorplan's margin and the grid stage's rules.
+
+The ECO on run 24
+~~~~~~~~~~~~~~~~~
+
+``make eco-route-top``, then ``make gds-top`` (finish from the ECO's
+database), at commit 2959d9f. The repair, on the extraction of the routed
+top with placement estimates for the nets that it changes::
+
+    [INFO RSZ-0034] Found 33 slew violations.                (static nets, case analysis lifted)
+    [INFO RSZ-0038] Inserted 4 buffers in 22 nets.
+    [INFO RSZ-0094] Found 10 endpoints with setup violations.
+        final |  1 removed | 6 resized | WNS 6.035 ps
+    [INFO RSZ-0046] Found 114 endpoints with hold violations.
+        final | 12 resized | 84 buffers | WNS 5.027 ps
+    eco: 868 nets with wires over changed cells are routed again too
+    eco: 134 cells new, resized or moved, 1021 nets unrouted
+    eco: 64965 nets held with their wires, 1138 nets to route
+    eco: the router wrote wires for 0 held nets, which were dropped
+    eco: 0 router violations left
+
+The flow's own report on the ECO's extraction reads -17.4 ps of setup (TNS
+-101.2 ps, the output pixel_data[97]) and -15.3 ps of hold (surfel_data[13]
+to u_ingress.second_color[13]). It reads the SDC after placement estimates,
+so that its port budgets start from another reference register than
+sign-off's; the repair session read the extraction first.
+
+Flat timing on the final databases after the ECO (2,680 s):
+
+======================  ==================  ==================
+Figure (flat timing)    Run 24, no ECO      Run 24, ECO
+======================  ==================  ==================
+Setup, func SS          -27.4 ps (2)        -6.1 ps (2)
+Hold, SS                -23.9 ps (38)       -8.5 ps (3)
+Hold, FF                -11.7 ps (30)       -0.8 ps (1)
+Skew, SS                142.9 ps            137.9 ps
+Skew, FF                133.8 ps            134.0 ps
+======================  ==================  ==================
+
+The worst setup endpoint is the output pixel_data[97] from
+u_drain_seq.read_ptr[1], whose buffering the setup repair could not change
+(``[WARNING RSZ-0075] makeBufferedNet failed``), and the worst hold paths
+run from surfel_data into u_ingress registers.

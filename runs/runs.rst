@@ -46,6 +46,8 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 24    crux_ssr    clock tree   -6.7      -6.7      +6.0       --         68,629    --    10,486       ``crux_ssr_backend_07.rst``
 24    crux_ssr    glob. route  -12.2     -12.9     +15.0      0          71,095    --    10,746       ``crux_ssr_backend_07.rst``
 24    crux_ssr    det. route   -27.4     -80.6     -28.7      0          71,095    0     10,746       ``crux_ssr_backend_07.rst``
+24    crux_ssr    sign-off     -27.4     -27.4     -26.0      0          71,095    0     10,561       ``crux_ssr_backend_08.rst``
+24    crux_ssr    ECO          -17.4     -101.2    -15.3      0          71,211    0     10,758       ``crux_ssr_backend_08.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -100,7 +102,10 @@ Run 24 is the partition rebuilt from its clock tree with the flow of
 commit 7f66a22 (latency balancing after the SRAM clock pins are attached)
 and recorded with sign-off's figures, and the top on it from its floorplan
 with the partitions' clock trunks of commit 484b72f; the top's figures are
-the flow's own.
+the flow's own. Its first sign-off row is the routed top finished without
+an ECO (sign-off's figures; TNS is the sum over its one failing setup
+endpoint); its ECO row is the flow's own on the ECO's extraction, with the
+ECO stages of commit 2959d9f.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.

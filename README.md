@@ -15,24 +15,19 @@ ASAP7 with RVT and LVT cells only.
 **The design is not signed off.** Both levels are implemented at 1.176 ns
 on ASAP7 RVT and LVT cells. The partition `crux_tile` passes sign-off
 (run 24, SIGNOFF PASS with setup +24.6 ps and hold +3.7 ps, recorded in
-`runs/signoff.csv`). The top's last full sign-off run is run 22's, which
-passes DRC, LVS, equivalence, the bench, gate-level simulation and power,
-and fails on setup (-30.0 ps, one clock-gate enable), hold on port paths
-(-32.5 ps), slew (80 pins), clock-pin slew, port skew and supply drop
-(2.50% against its 1.7% share). Run 22's own checks fail on skew through
-the hierarchy (389.3 ps against 100), flat timing and the IR sum (2.76%),
-and pass idle power (14.14% at the top), gating, scan shift, the
-four-state reset, the floorplan rules and the SLVT check. Most of that
-skew came from the partitions' clocks, whose gates the placer had spread
-along the spine: run 24 rebuilt the top on the signed-off partition with
-the partitions' gates at a hub beside the clock port and a repeater chain
-to each partition. Its tree reads -6.7 ps of setup (run 23: -124.3 ps),
-and its global route has no overflow, -12.2 ps of setup and +15.0 ps of
-hold; its detailed route ended with no violations at -27.4 ps of setup
-and -28.7 ps of hold on the flow's extraction, and run 24's top has no
-ECO, GDS, sign-off or own-check figures yet. The top has no ECO stage
-that finishes. Every open item is listed in `signoff/pending`, and the
-runs are recorded in `runs/` (run 24 in `runs/crux_ssr_backend_07.rst`).
+`runs/signoff.csv`). The top's run 24, built on that partition with the
+partitions' clock gates at a hub beside the clock port, was signed off
+without an ECO (recorded): it passes DRC, LVS, equivalence, the rtl proof,
+crossings, the bench, gate-level simulation and power, and is open on
+setup (-27.4 ps, one endpoint), hold (-26.0 ps at SS), slew (37 pins at
+SS), port skew, one clock pin's slew (61.0 ps against 60) and supply drop
+(2.50% against its 1.7% share). The ECO stage now routes its changes in
+minutes with every other wire held (`runs/crux_ssr_backend_08.rst`); on
+run 24 it brings flat timing to -6.1 ps of setup and -8.5 ps of hold at SS.
+Skew through the hierarchy is 137.9 ps against 100 (run 22: 389.3 ps),
+and the IR sum 2.76% against 2.5%. Idle power, gating, scan shift, the
+four-state reset, the floorplan rules and the SLVT check pass. Every open
+item is listed in `signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -41,7 +36,7 @@ Figures are sign-off's unless a script is named. Run numbers refer to
 run 20 rebuilt it with the same figures from commit 1039a24. Run 21 was
 built from commit 1d0bad4, and run 22 (both levels) from commit 2e7618d.
 Run 24's partition was built from commit 83b4179 and its top from commit
-484b72f.
+484b72f, its ECO with the stages of commit 2959d9f.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,22 +47,22 @@ Run 24's partition was built from commit 83b4179 and its top from commit
 | Partition rtl proof | pass | pass | run 24 |
 | Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | run 24, `scripts/idle_power.py` |
 | Flops behind clock gates, partition | 90% | 95.6% | run 24, `scripts/gating_ratio.py` |
-| Flops behind clock gates, whole design | 90% | 99.6% | run 22, `scripts/gating_ratio.py` |
+| Flops behind clock gates, whole design | 90% | 99.6% | run 24 with ECO, `scripts/gating_ratio.py` |
 | Partition scan shift | 8 chains | 8 of 8 shift | run 24, `scripts/scan_shift.py` |
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
-| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | setup -30.0 ps (1 endpoint), hold -32.5 ps at SS, -29.8 ps at FF (open, no ECO) | run 22 |
-| Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 22 |
-| Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 22, `scripts/ir_sum.py` |
-| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean (rtl proof and crossings with commit 0eaff32's names, `--only` run) | run 22 |
-| Top global route | no overflow | 0 | run 22 |
-| Top detailed route | no violations | 0 router violations (26,061 after the first iteration) | run 22 |
-| Skew through the hierarchy | 100 ps | 389.3 ps at SS, 282.6 ps at FF (open) | run 22, `scripts/flat_timing.py` |
-| Flat setup and hold, both levels | 0 or more | setup -55.5 ps (func SS), hold -0.1 ps (SS) and -16.2 ps (FF) (open) | run 22, `scripts/flat_timing.py` |
-| Top and die idle standard-cell power | 15% of full load | top 14.14%, die 7.29% | run 22, `scripts/idle_power.py` |
-| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 22, `scripts/scan_shift.py` |
-| No SLVT instance | none | none in the 18 netlists and databases built | run 22, `scripts/no_slvt.py` |
+| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | setup -27.4 ps (1 endpoint), hold -26.0 ps at SS, -11.7 ps at FF (open, no ECO) | run 24 |
+| Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 24 |
+| Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 24 (no ECO), `scripts/ir_sum.py` |
+| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 24 (no ECO) |
+| Top global route | no overflow | 0 | run 24 |
+| Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO route 0 | run 24 |
+| Skew through the hierarchy | 100 ps | 137.9 ps at SS, 134.0 ps at FF (open) | run 24 with ECO, `scripts/flat_timing.py` |
+| Flat setup and hold, both levels | 0 or more | setup -6.1 ps (func SS), hold -8.5 ps (SS) and -0.8 ps (FF) (open) | run 24 with ECO, `scripts/flat_timing.py` |
+| Top and die idle standard-cell power | 15% of full load | top 12.91%, die 6.81% | run 24 (no ECO), `scripts/idle_power.py` |
+| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 24 (no ECO), `scripts/scan_shift.py` |
+| No SLVT instance | none | none in the 19 netlists and databases built | run 24 (no ECO), `scripts/no_slvt.py` |
 | Partition cells | 24,000 estimate, 48,000 ceiling | 50,464 synthesized, 45,369 logic | run 22 |
 | Top's own cells | 18,000 estimate, 36,000 ceiling | 54,711 synthesized, 50,020 logic | run 15 |
 
