@@ -111,11 +111,17 @@ eco-route-top: eco-top
 	  --outputs $(TOP)/eco.odb $(TOP)/eco.figures \
 	  -- $(OPENROAD) flow/stages/eco_route.tcl
 
-finish-top: eco-route-top
+# Run 24's ECO routed clean, but sign-off's lvs check found a short between
+# a rerouted net and a held one: the held copies leave out the router's
+# patch rectangles (RECT in the wires), which dbWirePathItr does not return,
+# and a new via landed on one (runs/crux_ssr_backend_08.rst). Until the
+# copies include them, the top finishes from the routed database;
+# eco-route-top stays a target of its own.
+finish-top: route-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) finish --time-limit 3600 \
-	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco.odb \
+	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/route.odb \
 	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  -- env FINISH_SOURCE=eco $(OPENROAD) flow/stages/finish.tcl
+	  -- env FINISH_SOURCE=route $(OPENROAD) flow/stages/finish.tcl
 
 gds-top: finish-top gds-tile
 	LEVEL=crux_ssr $(STAGE) $(TOP) gds --time-limit 3600 \

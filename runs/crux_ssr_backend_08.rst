@@ -191,3 +191,24 @@ The worst setup endpoint is the output pixel_data[97] from
 u_drain_seq.read_ptr[1], whose buffering the setup repair could not change
 (``[WARNING RSZ-0075] makeBufferedNet failed``), and the worst hold paths
 run from surfel_data into u_ingress registers.
+
+The short in the ECO's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full sign-off run on the ECO's layout (``signoff run
+signoff/crux_ssr.toml -j 14 --record``, started at 09:46) reported::
+
+    FAIL  lvs          6 of 7 items passed, 3121 s
+            fail shorts: 1 shorts: u_broadcast.splat_data[664] to u_broadcast.splat_data[891]
+
+splat_data[891] was among the ECO's 1,138 routed nets and splat_data[664]
+was held. Their wire and via shapes, as dbWirePathItr returns them, come
+no closer than 50 nm (two VIA45 at y = 197.532 um). The wires' raw
+encoding (dbWire getOpcode and getData) also holds patch rectangles: 107,427
+on 44,259 nets. One of splat_data[664]'s lies on M4 from (504.300,
+197.520) to (504.381, 197.544) um, and splat_data[891]'s new VIA45 at
+(504.396, 197.532) um has M4 from x = 504.373 um: they overlap by 8 nm.
+The held copies, made with dbWirePathItr, left the patches out, so the
+router never saw this one. The top therefore finishes from its routed
+database again (``flow/backend.mk``), and the ECO stays in two targets of
+its own until the held copies include the patches.

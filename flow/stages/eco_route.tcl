@@ -75,7 +75,10 @@ proc hold_routed_nets {dirty} {
       while {[$paths getNextShape $item]} {
         set shape [$item cget -shape]
         # Shapes are copied as drawn: a STRIPE box ends where the wire ends,
-        # where an unshaped one would be extended by half its width.
+        # where an unshaped one would be extended by half its width. The
+        # path iterator returns no patch rectangle (RECT), so those are not
+        # copied: run 24's ECO put a via on one (an M4 patch of
+        # u_broadcast.splat_data[664]), which sign-off's lvs check found.
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {

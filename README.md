@@ -21,9 +21,12 @@ without an ECO (recorded): it passes DRC, LVS, equivalence, the rtl proof,
 crossings, the bench, gate-level simulation and power, and is open on
 setup (-27.4 ps, one endpoint), hold (-26.0 ps at SS), slew (37 pins at
 SS), port skew, one clock pin's slew (61.0 ps against 60) and supply drop
-(2.50% against its 1.7% share). The ECO stage now routes its changes in
-minutes with every other wire held (`runs/crux_ssr_backend_08.rst`); on
-run 24 it brings flat timing to -6.1 ps of setup and -8.5 ps of hold at SS.
+(2.50% against its 1.7% share). The ECO stages now route their changes
+in 39 minutes with every other wire held (`runs/crux_ssr_backend_08.rst`);
+on run 24 they bring flat timing to -6.1 ps of setup and -8.5 ps of hold
+at SS, but the held copies leave out the router's patch rectangles, and
+sign-off's lvs check found the short that this caused, so the top still
+finishes from its routed database.
 Skew through the hierarchy is 137.9 ps against 100 (run 22: 389.3 ps),
 and the IR sum 2.76% against 2.5%. Idle power, gating, scan shift, the
 four-state reset, the floorplan rules and the SLVT check pass. Every open
@@ -57,7 +60,7 @@ Run 24's partition was built from commit 83b4179 and its top from commit
 | Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 24 (no ECO), `scripts/ir_sum.py` |
 | Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 24 (no ECO) |
 | Top global route | no overflow | 0 | run 24 |
-| Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO route 0 | run 24 |
+| Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO route 0, with one short left (see `signoff/pending`) | run 24 |
 | Skew through the hierarchy | 100 ps | 137.9 ps at SS, 134.0 ps at FF (open) | run 24 with ECO, `scripts/flat_timing.py` |
 | Flat setup and hold, both levels | 0 or more | setup -6.1 ps (func SS), hold -8.5 ps (SS) and -0.8 ps (FF) (open) | run 24 with ECO, `scripts/flat_timing.py` |
 | Top and die idle standard-cell power | 15% of full load | top 12.91%, die 6.81% | run 24 (no ECO), `scripts/idle_power.py` |
@@ -139,6 +142,15 @@ and SLVT cells (`scripts/no_slvt.py`).
   file stand, so their ends are fed from one side. This follows from the
   grid's settings and is not measured: sign-off's drop analysis gives each
   partition's current at one node at its centre.
+- The ECO's route holds every other net's wires as fixed metal, copied
+  with dbWirePathItr, which returns no patch rectangle; run 24's ECO
+  layout has one short from it (found by sign-off's lvs check), and the
+  top finishes without the ECO until the copies include the patches. The
+  ECO's repair times the nets that it changes on placement estimates.
+- The flow's own reports read the top's SDC after placement estimates, so
+  their port budgets start from another reference register than
+  sign-off's (run 24's ECO: -17.4 ps of setup in the flow's report, -6.1
+  ps in flat timing).
 - Synthesis merges the eight tile_rst_n registers of the top into one, which
   then drives the resets of all eight partitions across the die.
 
