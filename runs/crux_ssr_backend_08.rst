@@ -196,7 +196,9 @@ The short in the ECO's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The full sign-off run on the ECO's layout (``signoff run
-signoff/crux_ssr.toml -j 14 --record``, started at 09:46) reported::
+signoff/crux_ssr.toml -j 14 --record``) passed lock, size, design,
+structure, equiv, rtl, placement, crossings, bench, mutants, coverage and
+gatesim, and reported::
 
     FAIL  lvs          6 of 7 items passed, 3121 s
             fail shorts: 1 shorts: u_broadcast.splat_data[664] to u_broadcast.splat_data[891]
@@ -212,3 +214,30 @@ The held copies, made with dbWirePathItr, left the patches out, so the
 router never saw this one. The top therefore finishes from its routed
 database again (``flow/backend.mk``), and the ECO stays in two targets of
 its own until the held copies include the patches.
+
+The full run was stopped 81 minutes in, after its lvs check, since the top
+no longer finishes from the ECO; it wrote no record. Its slack, clocks and
+electrical checks had been run before, in ``signoff run
+signoff/crux_ssr.toml --only slack,clocks,electrical -j 4 --out
+build/signoff/crux_ssr_eco_preview``, on the ECO's first clean route
+(step 5 above; the route of step 6 gave the same router counts and the
+same flow figures)::
+
+    fail output_setup/func/SS: -0.010644 ns (at least 0), u_drain_seq.read_ptr[1]$_SDFFE_PN0P_/QN to pixel_data[97]; 5 of 317 endpoints miss
+    fail hold/func/SS: -0.012774 ns (at least 0), surfel_data[13] to u_ingress.second_color[13]$_DFF_P_/D; 4 of 31698 endpoints miss
+    fail slew/func/SS: 35 pins over; worst _85660_/Y 0.4166 ns (at most 0.32), _85538_/Y 0.3908 ns (at most 0.32)
+    fail slew/func/TT: 6 pins over; worst _86975_/A 0.3439 ns (at most 0.32), _87016_/A 0.3436 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.066806 ns (at most 0.0588), u_core_rst_sync.sync_rst_n$_DFF_PN0_/CLK at 0.8277, mean 0.7609; 1 of 3637 port registers over
+    fail slew/func/TT: 60.814 ps (at most 60), u_setup.g_value[3].g_context[3].g_register.data[0]$_DFF_P_/CLK; 1 of 14671 pins over
+
+Against the top without ECO, the register setup paths and the hold misses
+at TT and FF are gone, setup at the outputs and hold at SS are smaller
+(-10.6 and -12.8 ps), and six pins at TT and FF newly break the slew limit
+(the slew repair ran on placement estimates for the nets it changed, and
+1,138 nets were rerouted). The own checks on the ECO's databases: gating
+99.6% and scan shift 68 of 68 pass; the idle-power run was stopped with
+the sign-off run.
+
+Still to do for the ECO: copy the held nets' patch rectangles (from the
+wire's raw encoding, as read above), run the slew repair with a margin,
+and measure the result with a full sign-off run.

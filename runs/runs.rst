@@ -48,6 +48,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 24    crux_ssr    det. route   -27.4     -80.6     -28.7      0          71,095    0     10,746       ``crux_ssr_backend_07.rst``
 24    crux_ssr    sign-off     -27.4     -27.4     -26.0      0          71,095    0     10,561       ``crux_ssr_backend_08.rst``
 24    crux_ssr    ECO          -17.4     -101.2    -15.3      0          71,211    0     10,758       ``crux_ssr_backend_08.rst``
+24    crux_ssr    sign-off     -10.6     -22.1     -12.8      0          71,211    --    10,758       ``crux_ssr_backend_08.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -105,7 +106,10 @@ with the partitions' clock trunks of commit 484b72f; the top's figures are
 the flow's own. Its first sign-off row is the routed top finished without
 an ECO (sign-off's figures; TNS is the sum over its one failing setup
 endpoint); its ECO row is the flow's own on the ECO's extraction, with the
-ECO stages of commit 2959d9f.
+ECO stages of commit 2959d9f. The sign-off row after its ECO row gives
+sign-off's slack from a partial run (slack, clocks and electrical) on the
+ECO's layout; the full run found one short in its lvs check and was
+stopped, and the row's area is the flow's.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.
