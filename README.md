@@ -27,7 +27,7 @@ on run 24 they bring flat timing to -6.1 ps of setup and -8.5 ps of hold
 at SS, but the held copies leave out the router's patch rectangles, and
 sign-off's lvs check found the short that this caused, so the top still
 finishes from its routed database.
-Skew through the hierarchy is 137.9 ps against 100 (run 22: 389.3 ps),
+Skew through the hierarchy is 142.9 ps against 100 (run 22: 389.3 ps),
 and the IR sum 2.76% against 2.5%. Idle power, gating, scan shift, the
 four-state reset, the floorplan rules and the SLVT check pass. Every open
 item is listed in `signoff/pending`, and the runs are recorded in `runs/`.
@@ -50,7 +50,7 @@ Run 24's partition was built from commit 83b4179 and its top from commit
 | Partition rtl proof | pass | pass | run 24 |
 | Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | run 24, `scripts/idle_power.py` |
 | Flops behind clock gates, partition | 90% | 95.6% | run 24, `scripts/gating_ratio.py` |
-| Flops behind clock gates, whole design | 90% | 99.6% | run 24 with ECO, `scripts/gating_ratio.py` |
+| Flops behind clock gates, whole design | 90% | 99.6% | run 24, `scripts/gating_ratio.py` |
 | Partition scan shift | 8 chains | 8 of 8 shift | run 24, `scripts/scan_shift.py` |
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
@@ -61,8 +61,8 @@ Run 24's partition was built from commit 83b4179 and its top from commit
 | Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 24 (no ECO) |
 | Top global route | no overflow | 0 | run 24 |
 | Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO route 0, with one short left (see `signoff/pending`) | run 24 |
-| Skew through the hierarchy | 100 ps | 137.9 ps at SS, 134.0 ps at FF (open) | run 24 with ECO, `scripts/flat_timing.py` |
-| Flat setup and hold, both levels | 0 or more | setup -6.1 ps (func SS), hold -8.5 ps (SS) and -0.8 ps (FF) (open) | run 24 with ECO, `scripts/flat_timing.py` |
+| Skew through the hierarchy | 100 ps | 142.9 ps at SS, 133.8 ps at FF (open; ECO layout 137.9 and 134.0 ps) | run 24, `scripts/flat_timing.py` |
+| Flat setup and hold, both levels | 0 or more | setup -27.4 ps (func SS), hold -23.9 ps (SS) and -11.7 ps (FF) (open; ECO layout -6.1, -8.5 and -0.8 ps) | run 24, `scripts/flat_timing.py` |
 | Top and die idle standard-cell power | 15% of full load | top 12.91%, die 6.81% | run 24 (no ECO), `scripts/idle_power.py` |
 | Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 24 (no ECO), `scripts/scan_shift.py` |
 | No SLVT instance | none | none in the 19 netlists and databases built | run 24 (no ECO), `scripts/no_slvt.py` |
