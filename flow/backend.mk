@@ -65,7 +65,7 @@ signoff-tile: gds-tile
 TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/lib/scan.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
 TOP_SIGNOFF        := build/signoff/crux_ssr
 
-.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top finish-top gds-top signoff-top
+.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top finish-top gds-top signoff-top
 
 cts-top: place-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) cts --time-limit 5400 \
@@ -109,18 +109,35 @@ eco-route-top: eco-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) eco_route --time-limit 9000 \
 	  --inputs $(OR_LIB) flow/lib/wires.tcl flow/stages/eco_route.tcl $(TOP_BACKEND) \
 	    $(TOP)/eco_edit.def $(TOP)/eco_nets.txt \
-	  --outputs $(TOP)/eco.odb $(TOP)/eco.figures \
+	  --outputs $(TOP)/eco.odb $(TOP)/eco.spef $(TOP)/eco.figures \
 	  -- $(OPENROAD) flow/stages/eco_route.tcl
 
-# The top finishes from the ECO. Run 24's first ECO layout had one short
-# at sign-off's lvs check, since the route's held copies left out the
-# router's patch rectangles (runs/crux_ssr_backend_08.rst); the copies now
-# include them (flow/lib/wires.tcl).
-finish-top: eco-route-top
+# A second round repairs the first round's routed result on its own
+# extraction, which gives the timing of every net that the first round's
+# repairs rerouted or split.
+eco2-top: eco-route-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco2 --time-limit 3600 \
+	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/lib/wires.tcl flow/stages/eco.tcl flow/crux_ssr/eco.tcl $(TOP_BACKEND) \
+	    $(TOP)/eco.odb $(TOP)/eco.spef \
+	  --outputs $(TOP)/eco2_edit.odb $(TOP)/eco2_edit.def $(TOP)/eco2_nets.txt \
+	  -- env ECO_SOURCE=eco ECO_STAGE=eco2 $(OPENROAD) flow/stages/eco.tcl
+
+eco2-route-top: eco2-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco2_route --time-limit 9000 \
+	  --inputs $(OR_LIB) flow/lib/wires.tcl flow/stages/eco_route.tcl $(TOP_BACKEND) \
+	    $(TOP)/eco2_edit.def $(TOP)/eco2_nets.txt \
+	  --outputs $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco2.figures \
+	  -- env ECO_STAGE=eco2 $(OPENROAD) flow/stages/eco_route.tcl
+
+# The top finishes from the last ECO round. Run 24's first ECO layout had
+# one short at sign-off's lvs check, since the route's held copies left out
+# the router's patch rectangles (runs/crux_ssr_backend_08.rst); the copies
+# now include them (flow/lib/wires.tcl).
+finish-top: eco2-route-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) finish --time-limit 3600 \
-	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco.odb \
+	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco2.odb \
 	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  -- env FINISH_SOURCE=eco $(OPENROAD) flow/stages/finish.tcl
+	  -- env FINISH_SOURCE=eco2 $(OPENROAD) flow/stages/finish.tcl
 
 gds-top: finish-top gds-tile
 	LEVEL=crux_ssr $(STAGE) $(TOP) gds --time-limit 3600 \

@@ -10,6 +10,11 @@ if {[file exists flow/$level/eco.tcl]} {
   source flow/$level/eco.tcl
 }
 
+# A round repairs a routed database: the first the route's, a later one the
+# result of the round before.
+set source    [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+
 # The SDC measures its port budgets from the register nearest the mean
 # clock arrival, chosen with the parasitics loaded when it is read. Read
 # after estimated parasitics, it chose another register than sign-off does
@@ -19,14 +24,14 @@ if {[file exists flow/$level/eco.tcl]} {
 proc read_extracted_constraints {} {
   global cts
   foreach corner $cts(corners) {
-    read_spef -corner $corner [stage_path route spef]
+    read_spef -corner $corner [stage_path $::source spef]
   }
   set ::clock_tree_built 1
   read_constraints
 }
 
 start_session $cts(corners)
-load_stage route
+load_stage $source
 set_dont_use $synth(dont_use)
 set_layers
 # The repairs estimate each net that they change from its placement; the
@@ -68,6 +73,137 @@ proc unchanged {inst} {
     [list [[$inst getMaster] getName] [$inst getLocation]]}]
 }
 
+# The extraction still holds the wires of a net that a repair has split: in
+# run 25's first round, repair_design put wire4097 on surfel_data[81], and
+# the port net kept its whole routed load in the timing. The hold repair
+# then read +13.2 ps to u_ingress.hold_ov[7] where the route gave -24.3 ps
+# and sign-off -18.9 ps. In a later round, every net whose pins changed is
+# therefore timed from its placement estimate, and the others from a copy
+# of the extraction without it. The first round stays as run 25 made it,
+# since the second starts from its routed result.
+proc spef_without {in out names} {
+  set drop [dict create]
+  foreach name $names {
+    dict set drop [string map {\\ {}} $name] 1
+  }
+  set source [open $in]
+  set sink [open $out w]
+  set ids [dict create]
+  set skip 0
+  set dropped 0
+  while {[gets $source line] >= 0} {
+    if {[string match {[*]D_NET *} $line]} {
+      set id [lindex [split $line] 1]
+      set name [expr {[dict exists $ids $id] ? [dict get $ids $id] : $id}]
+      set skip [dict exists $drop [string map {\\ {}} $name]]
+      incr dropped $skip
+    } elseif {$skip} {
+      if {$line eq "*END"} {
+        set skip 0
+      }
+      continue
+    } elseif {[regexp {^([*][0-9]+) (\S+)$} $line -> id name]} {
+      dict set ids $id $name
+    }
+    if {!$skip} {
+      puts $sink $line
+    }
+  }
+  close $source
+  close $sink
+  return $dropped
+}
+
+proc retime_changed_nets {} {
+  global before cts out source
+  set changed {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  set dropped [spef_without [stage_path $source spef] $out/eco_retime.spef $changed]
+  puts "eco: [llength $changed] nets with changed pins timed from placement, $dropped dropped from the extraction"
+  estimate_parasitics -placement
+  foreach corner $cts(corners) {
+    read_spef -corner $corner $out/eco_retime.spef
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# In a later round the hold repair is done by hand. repair_timing keeps the
+# extraction of each net that it splits: in run 26's second round, hold15
+# went onto surfel_data[81] with the port still timed at its whole routed
+# load, and u_ingress.hold_ov[7] read +10.0 ps to the repair and -48.6 ps
+# once the net was timed from placement; a second repair on the retimed
+# nets resized three cells and left it there. Each endpoint under the
+# margin instead gets a delay cell in front of its pin, placed at the pin,
+# sized by the shortfall, and the nets are timed again, for up to four
+# passes. An endpoint with less than 100 ps of setup slack is not padded.
+set cts(hold_pads) {
+  {15.0 HB1xp67_ASAP7_75t_R}
+  {30.0 HB2xp67_ASAP7_75t_R}
+  {50.0 HB3xp67_ASAP7_75t_R}
+  {1e9  HB4xp67_ASAP7_75t_R}
+}
+set cts(hold_pad_setup) 100.0
+
+proc pad_hold_endpoints {margin} {
+  global cts
+  set block [block]
+  set count 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set short {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max [expr {$margin / 2}]] {
+      lappend short [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    puts "eco: hold pass $pass, [llength $short] endpoints under [expr {$margin / 2}] ps"
+    if {![llength $short]} {
+      return $count
+    }
+    foreach item $short {
+      lassign $item name slack
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup < $cts(hold_pad_setup)} {
+        puts [format "eco: %s, hold %.1f ps, setup %.1f ps: not padded" $name $slack $setup]
+        continue
+      }
+      set shortfall [expr {$margin - $slack}]
+      foreach pad $cts(hold_pads) {
+        lassign $pad reach master
+        if {$shortfall <= $reach} break
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] hold_pad_$count]
+      set stub [odb::dbNet_create $block hold_pad_net_$count]
+      $iterm disconnect
+      $iterm connect $stub
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $stub
+      set box [$iterm getBBox]
+      $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $cell setPlacementStatus PLACED
+      puts [format "eco: %s, hold %.1f ps, setup %.1f ps: %s hold_pad_%d" $name $slack $setup $master $count]
+      incr count
+    }
+    retime_changed_nets
+  }
+  set worst [worst_slack -min]
+  if {$worst < 0.0} {
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+    error "eco: hold slack $worst ps left after the padding passes"
+  }
+  return $count
+}
+
 # ---------------------------------------------------------------------------
 # Clock gates that drive a partition's clock pin
 # ---------------------------------------------------------------------------
@@ -76,7 +212,7 @@ proc unchanged {inst} {
 # partition's pin over a long wire: at ICGx1 the route read up to 405 ps of
 # slew at those pins at the slow corner. Each such gate takes the smallest
 # size that brings its partition pin within the level's clock slew.
-if {[info procs level_size_block_gates] ne ""} {
+if {$source eq "route" && [info procs level_size_block_gates] ne ""} {
   level_size_block_gates
 }
 
@@ -86,7 +222,7 @@ if {[info procs level_size_block_gates] ne ""} {
 # extracted parasitics, and the repairs stopped on that (EST-0104): the
 # estimates and the extraction are loaded afresh, and the two nets of each
 # move are timed from their placement estimates until the route.
-if {[info procs level_move_clock_pins] ne "" && [level_move_clock_pins]} {
+if {$source eq "route" && [info procs level_move_clock_pins] ne "" && [level_move_clock_pins]} {
   estimate_parasitics -placement
   read_extracted_constraints
   foreach pin $::clock_moved {
@@ -117,6 +253,9 @@ unset_case_analysis [get_ports $cts(static_ports)]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 set ::clock_tree_built 1
 read_constraints
+if {$source ne "route"} {
+  retime_changed_nets
+}
 
 # ---------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -135,9 +274,14 @@ read_constraints
 set setup_margin 20.0
 set hold_margin  10.0
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-unset_dont_use $cts(hold_cells)
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $cts(hold_cells)
+if {$source eq "route"} {
+  unset_dont_use $cts(hold_cells)
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $cts(hold_cells)
+} else {
+  retime_changed_nets
+  pad_hold_endpoints $hold_margin
+}
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
 foreach inst [[block] getInsts] {
@@ -272,10 +416,10 @@ global_connect
 if {![info exists dirty]} {
   set dirty [dict create]
 }
-set stream [open $out/eco_nets.txt w]
+set stream [open $out/${eco_stage}_nets.txt w]
 dict for {name net} $dirty {
   puts $stream $name
 }
 close $stream
-save_stage eco_edit
-write_def $out/eco_edit.def
+save_stage ${eco_stage}_edit
+write_def $out/${eco_stage}_edit.def

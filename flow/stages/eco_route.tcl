@@ -9,9 +9,10 @@ source flow/$level/clock.tcl
 # The edited design comes as DEF with the unrouted nets' names (eco.tcl).
 # Read from the database instead, the router crashed while it wrote its
 # access points back.
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 start_session $cts(corners)
 read_physical
-read_def $out/eco_edit.def
+read_def $out/${eco_stage}_edit.def
 # DEF carries no core area, and read back the core became the bounding box
 # of the rows (77,755 um2 at run 24's top against 262,886). The floorplan's
 # core is the die less the level's core margin.
@@ -34,12 +35,12 @@ set_dont_use $synth(dont_use)
 set_layers
 
 set dirty [dict create]
-set stream [open $out/eco_nets.txt]
+set stream [open $out/${eco_stage}_nets.txt]
 foreach name [split [string trim [read $stream]] "\n"] {
   if {$name eq ""} continue
   set net [[block] findNet $name]
   if {$net eq "NULL"} {
-    error "eco: net $name of eco_nets.txt is not in the design"
+    error "eco: net $name of ${eco_stage}_nets.txt is not in the design"
   }
   dict set dirty $name $net
 }
@@ -153,8 +154,8 @@ while {1} {
   # The global route sees the held wires as blockages and routes only the
   # nets left, which are few: congestion does not stop it, and the detailed
   # route may leave a guide where it must.
-  global_route -allow_congestion -congestion_report_file $out/congestion_eco_$round.rpt
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 6 -verbose 1
+  global_route -allow_congestion -congestion_report_file $out/congestion_${eco_stage}_$round.rpt
+  detailed_route -output_drc $out/${eco_stage}_drc.rpt -droute_end_iter 6 -verbose 1
   release_held_nets $held
   if {[held_wire_length $held] != $held_length} {
     error "eco: the held nets' wire length changed in the route"
@@ -168,7 +169,7 @@ while {1} {
   if {[llength $unrouted]} {
     error "eco: nets left without wires: [join $unrouted { }]"
   }
-  lassign [router_violations $out/eco_drc.rpt] violations named
+  lassign [router_violations $out/${eco_stage}_drc.rpt] violations named
   puts "eco: round $round left $violations router violations, naming [llength $named] signal nets"
   if {$violations == 0 || $round >= $rounds} break
   set to_route [dict create]
@@ -183,16 +184,16 @@ while {1} {
     dict set to_route $name $net
   }
   if {![dict size $to_route]} {
-    error "eco: $violations router violations name no signal net, see $out/eco_drc.rpt"
+    error "eco: $violations router violations name no signal net, see $out/${eco_stage}_drc.rpt"
   }
   incr round
 }
 
 # The database is saved either way, for a look at what is left; the stage
 # fails while the router reports a violation.
-save_stage eco
+save_stage $eco_stage
 if {$violations > 0} {
-  error "eco: $violations router violations left after $round rounds, see $out/eco_drc.rpt"
+  error "eco: $violations router violations left after $round rounds, see $out/${eco_stage}_drc.rpt"
 }
 
 # ---------------------------------------------------------------------------
@@ -201,12 +202,12 @@ if {$violations > 0} {
 
 read_built_constraints -placement
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out/eco.spef
+write_spef [stage_path $eco_stage spef]
 foreach corner $cts(corners) {
-  read_spef -corner $corner $out/eco.spef
+  read_spef -corner $corner [stage_path $eco_stage spef]
 }
-report_stage eco
+report_stage $eco_stage
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -digits 1 >> [stage_path eco rpt]
+  -digits 1 >> [stage_path $eco_stage rpt]
 report_worst_slack -min -digits 1
-report_figures eco
+report_figures $eco_stage
