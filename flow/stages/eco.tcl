@@ -77,10 +77,10 @@ proc unchanged {inst} {
 # run 25's first round, repair_design put wire4097 on surfel_data[81], and
 # the port net kept its whole routed load in the timing. The hold repair
 # then read +13.2 ps to u_ingress.hold_ov[7] where the route gave -24.3 ps
-# and sign-off -18.9 ps. In a later round, every net whose pins changed or
-# whose cells moved is therefore timed from its placement estimate, and
-# the others from a copy of the extraction without it. The first round
-# stays as run 25 made it, since the second starts from its routed result.
+# and sign-off -18.9 ps. In a later round, every net whose pins changed is
+# therefore timed from its placement estimate, and the others from a copy
+# of the extraction without it. The first round stays as run 25 made it,
+# since the second starts from its routed result.
 proc spef_without {in out names} {
   set drop [dict create]
   foreach name $names {
@@ -115,7 +115,7 @@ proc spef_without {in out names} {
 }
 
 proc retime_changed_nets {} {
-  global before cts out source places
+  global before cts out source
   set changed {}
   foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -124,18 +124,6 @@ proc retime_changed_nets {} {
       lappend changed $name
     }
   }
-  # Nets of moved cells too
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] || [lindex [dict get $places $name] 1] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend changed [$net getName]
-      }
-    }
-  }
-  set changed [lsort -unique $changed]
   set dropped [spef_without [stage_path $source spef] $out/eco_retime.spef $changed]
   puts "eco: [llength $changed] nets with changed pins timed from placement, $dropped dropped from the extraction"
   estimate_parasitics -placement
@@ -146,63 +134,6 @@ proc retime_changed_nets {} {
   read_constraints
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-}
-
-# A buffer that stands far from its loads drives all of the wire itself. In
-# run 26's second round, repair_design put wire14 (BUFx24) beside the
-# buffer that it split, 80 to 120 um east of the 16 clock gates' SE pins
-# on its net, and the rerouted net read up to 353.9 ps at SS (311.5 ps
-# before the round, against 320). In a later round, the driving buffer or
-# inverter of each net with two or more loads and a load pin over the
-# margin's slew moves to its loads' centre, when that lies more than the
-# reach away. Nets into a partition are left alone: its pins carry no
-# slew limit in the abstract, and their loads' centre can lie inside it.
-proc move_far_drivers {limit reach_um} {
-  set reach [expr {$reach_um * [[block] getDbUnitsPerMicron]}]
-  set moved 0
-  foreach net [[block] getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "" || [llength $loads] < 2} continue
-    set block_load 0
-    foreach iterm $loads {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set block_load 1
-      }
-    }
-    if {$block_load} continue
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-    set worst 0.0
-    set x 0.0
-    set y 0.0
-    foreach iterm $loads {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
-    if {$worst <= $limit} continue
-    set x [expr {round($x / [llength $loads])}]
-    set y [expr {round($y / [llength $loads])}]
-    lassign [$inst getLocation] driver_x driver_y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance <= $reach} continue
-    $inst setLocation $x $y
-    puts [format "eco: %s (%s) on %s, slew %.1f ps, moved %.1f um to its %d loads" [$inst getName] \
-      [[$inst getMaster] getName] [$net getName] $worst [microns $distance] [llength $loads]]
-    incr moved
-  }
-  return $moved
 }
 
 # In a later round the hold repair is done by hand. repair_timing keeps the
@@ -318,11 +249,6 @@ if {$source eq "route" && [info procs level_move_clock_pins] ne "" && [level_mov
 # capacitance (u_broadcast.splat_data[857], 47.6 to 72.9 fF) or 24% of
 # resistance (net12309, which put _86975_/A at 344 ps at TT).
 set design_margin 20
-set slew_limit    320.0
-if {$source ne "route"} {
-  move_far_drivers [expr {$slew_limit * (100 - $design_margin) / 100.0}] 20.0
-  retime_changed_nets
-}
 unset_case_analysis [get_ports $cts(static_ports)]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 set ::clock_tree_built 1
