@@ -51,6 +51,9 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 24    crux_ssr    sign-off     -10.6     -22.1     -12.8      0          71,211    --    10,758       ``crux_ssr_backend_08.rst``
 25    crux_ssr    ECO          -6.9      -18.5     -24.3      --         71,382    0     10,787       ``crux_ssr_backend_09.rst``
 25    crux_ssr    sign-off     -0.04     -0.04     -18.9      0          71,382    0     10,602       ``crux_ssr_backend_09.rst``
+26    crux_ssr    ECO          -2.1      -2.1      -0.7       --         71,409    0     10,794       ``crux_ssr_backend_10.rst``
+26    crux_ssr    sign-off     +6.0      0         +5.3       0          71,409    0     10,609       ``crux_ssr_backend_10.rst``
+27    crux_ssr    ECO          --        --        --         --         --        40    --           ``crux_ssr_backend_10.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -119,6 +122,13 @@ route in rounds). Its ECO row is the flow's own on the ECO's extraction
 (whose hold figure starts from another port-budget reference than
 sign-off's); its sign-off row is the full recorded run on the finished
 layout (TNS is the sum over its one failing setup endpoint).
+
+Run 26 is run 25's routed top with a second ECO round (stages of commit
+87d693f), which starts from run 25's routed result and its extraction.
+Its ECO row is the flow's own on the round's extraction; its sign-off row
+is the full recorded run on the finished layout. Run 27 is a third round
+on run 26's result (commit a6ce7d1), whose route stopped with 40
+violations left; its DRC figure is the router's count.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.
