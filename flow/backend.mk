@@ -65,7 +65,7 @@ signoff-tile: gds-tile
 TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/lib/scan.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
 TOP_SIGNOFF        := build/signoff/crux_ssr
 
-.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top finish-top gds-top signoff-top
+.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top finish-top gds-top signoff-top
 
 cts-top: place-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) cts --time-limit 5400 \
@@ -129,15 +129,33 @@ eco2-route-top: eco2-top
 	  --outputs $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco2.figures \
 	  -- env ECO_STAGE=eco2 $(OPENROAD) flow/stages/eco_route.tcl
 
+# A third, targeted round on the second's result (flow/stages/eco.tcl): the
+# second left twelve clock-gate SE pins over the slew limit on a net whose
+# new buffer stood far from its loads, and the flat timing found one
+# broadcast net into two partitions at over 1.1 ns of transition.
+eco3-top: eco2-route-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco3 --time-limit 3600 \
+	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/lib/wires.tcl flow/stages/eco.tcl flow/crux_ssr/eco.tcl $(TOP_BACKEND) \
+	    $(TOP)/eco2.odb $(TOP)/eco2.spef \
+	  --outputs $(TOP)/eco3_edit.odb $(TOP)/eco3_edit.def $(TOP)/eco3_nets.txt \
+	  -- env ECO_SOURCE=eco2 ECO_STAGE=eco3 $(OPENROAD) flow/stages/eco.tcl
+
+eco3-route-top: eco3-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco3_route --time-limit 9000 \
+	  --inputs $(OR_LIB) flow/lib/wires.tcl flow/stages/eco_route.tcl $(TOP_BACKEND) \
+	    $(TOP)/eco3_edit.def $(TOP)/eco3_nets.txt \
+	  --outputs $(TOP)/eco3.odb $(TOP)/eco3.spef $(TOP)/eco3.figures \
+	  -- env ECO_STAGE=eco3 $(OPENROAD) flow/stages/eco_route.tcl
+
 # The top finishes from the last ECO round. Run 24's first ECO layout had
 # one short at sign-off's lvs check, since the route's held copies left out
 # the router's patch rectangles (runs/crux_ssr_backend_08.rst); the copies
 # now include them (flow/lib/wires.tcl).
-finish-top: eco2-route-top
+finish-top: eco3-route-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) finish --time-limit 3600 \
-	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco2.odb \
+	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco3.odb \
 	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  -- env FINISH_SOURCE=eco2 $(OPENROAD) flow/stages/finish.tcl
+	  -- env FINISH_SOURCE=eco3 $(OPENROAD) flow/stages/finish.tcl
 
 gds-top: finish-top gds-tile
 	LEVEL=crux_ssr $(STAGE) $(TOP) gds --time-limit 3600 \

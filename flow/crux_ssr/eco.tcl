@@ -301,3 +301,23 @@ proc level_move_clock_pins {} {
   }
   return [llength $plan]
 }
+
+# ---------------------------------------------------------------------------
+# Repeaters on nets into partitions (targeted rounds)
+# ---------------------------------------------------------------------------
+
+# The abstracts' input pins carry no slew limit, so neither the repairs nor
+# sign-off see the transition at a partition pin; the flat timing does.
+# Each net here has its reason from that report.
+# - u_broadcast.splat_data[885]: run 26's flat timing read -141.5 ps at SS
+#   to u_tile_7/u_ingress.data[54] and -80.6 ps to u_tile_6's, the only
+#   setup misses at the top. Its INVx4 at (468, 196) drives the two
+#   partition pins at x = 681 um over 307 um of wire, 209 um of it on M2
+#   and M3; the pins read 1,172 and 1,105 ps of transition, and the first
+#   hold cell inside (hold9374, HB4xp67) takes 829 ps. Two repeaters split
+#   the wire in three.
+set eco(block_repeater) BUFx4_ASAP7_75t_R
+proc level_repeaters {} {
+  global eco
+  add_repeaters {u_broadcast.splat_data[885]} 2 $eco(block_repeater)
+}

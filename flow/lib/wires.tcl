@@ -104,3 +104,69 @@ proc wire_shapes {wire} {
   }
   return $shapes
 }
+
+# ---------------------------------------------------------------------------
+# Nets over cells
+# ---------------------------------------------------------------------------
+
+# The ECO route holds every other wire as fixed metal (eco_route.tcl), so a
+# changed cell whose pins lie under another net's wires could not be
+# reached: run 24's first ECO route kept 14 violations (shorts and
+# end-of-line spacing on M2 and M3) from its third pass on. The nets whose
+# wires or vias on the lower layers pass over a changed cell are therefore
+# routed again too (eco.tcl, and eco_route.tcl from its second round), with
+# a margin round each cell for end-of-line spacing; the router's patches
+# count. Cells are looked up in buckets of 5 um. Returns the nets found.
+proc nets_over_cells {cells layers margin_um} {
+  set bucket [expr {5 * [[block] getDbUnitsPerMicron]}]
+  set margin [expr {round($margin_um * [[block] getDbUnitsPerMicron])}]
+  set boxes [dict create]
+  foreach name $cells {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $area x0 y0 x1 y1
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend boxes "$i,$j" $area
+      }
+    }
+  }
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        set layer [[lindex $shape 4] getName]
+        set rect [lindex $shape 5]
+      } else {
+        set layer [[lindex $shape 1] getName]
+        set rect [lindex $shape 2]
+      }
+      if {$layer ni $layers} continue
+      lassign $rect sx0 sy0 sx1 sy1
+      for {set i [expr {$sx0 / $bucket}]} {!$hit && $i <= $sx1 / $bucket} {incr i} {
+        for {set j [expr {$sy0 / $bucket}]} {!$hit && $j <= $sy1 / $bucket} {incr j} {
+          if {![dict exists $boxes "$i,$j"]} continue
+          foreach area [dict get $boxes "$i,$j"] {
+            lassign $area x0 y0 x1 y1
+            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}

@@ -14,6 +14,13 @@ if {[file exists flow/$level/eco.tcl]} {
 # result of the round before.
 set source    [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+# From the third round on, the round is targeted: no repair_design or
+# repair_timing, whose changes are many and land anywhere, but single moves
+# and repeaters, each placed clear of clock wires (below). Run 27's third
+# round ran both repairs again; they changed 32 cells, 354 nets with wires
+# over them were routed again, among them the clock net clknet_0__48304_,
+# and the route kept 40 violations, 30 of them on that net.
+set targeted [expr {$eco_stage ni {eco eco2}}]
 
 # The SDC measures its port budgets from the register nearest the mean
 # clock arrival, chosen with the parasitics loaded when it is read. Read
@@ -115,7 +122,7 @@ proc spef_without {in out names} {
 }
 
 proc retime_changed_nets {} {
-  global before cts out source
+  global before cts out source places
   set changed {}
   foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -124,6 +131,18 @@ proc retime_changed_nets {} {
       lappend changed $name
     }
   }
+  # The nets of a moved cell change too.
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [lindex [dict get $places $name] 1] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend changed [$net getName]
+      }
+    }
+  }
+  set changed [lsort -unique $changed]
   set dropped [spef_without [stage_path $source spef] $out/eco_retime.spef $changed]
   puts "eco: [llength $changed] nets with changed pins timed from placement, $dropped dropped from the extraction"
   estimate_parasitics -placement
@@ -152,6 +171,9 @@ set cts(hold_pads) {
   {1e9  HB4xp67_ASAP7_75t_R}
 }
 set cts(hold_pad_setup) 100.0
+# The pads of a targeted round are named after it, since the second
+# round's names are taken.
+set pad_prefix [expr {$targeted ? "${eco_stage}_hold_pad" : "hold_pad"}]
 
 proc pad_hold_endpoints {margin} {
   global cts
@@ -182,16 +204,22 @@ proc pad_hold_endpoints {margin} {
       }
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] hold_pad_$count]
-      set stub [odb::dbNet_create $block hold_pad_net_$count]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${::pad_prefix}_$count]
+      set stub [odb::dbNet_create $block ${::pad_prefix}_net_$count]
       $iterm disconnect
       $iterm connect $stub
       [$cell findITerm A] connect $net
       [$cell findITerm Y] connect $stub
       set box [$iterm getBBox]
-      $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      $cell setPlacementStatus PLACED
-      puts [format "eco: %s, hold %.1f ps, setup %.1f ps: %s hold_pad_%d" $name $slack $setup $master $count]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$::targeted} {
+        place_clear $cell $x $y
+      } else {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      puts [format "eco: %s, hold %.1f ps, setup %.1f ps: %s %s_%d" $name $slack $setup $master $::pad_prefix $count]
       incr count
     }
     retime_changed_nets
@@ -203,6 +231,257 @@ proc pad_hold_endpoints {margin} {
   }
   return $count
 }
+
+# ---------------------------------------------------------------------------
+# Targeted rounds: placement clear of clock wires
+# ---------------------------------------------------------------------------
+
+# A cell that a targeted round adds or moves goes to the nearest free run
+# of sites within the reach of its aim whose lower layers (M1 to M3, vias
+# from them included) carry no clock wire within the margin. The clock
+# nets then stay as routed, since no clock net is a neighbour to route
+# again (below); the signal nets over the cell are routed again, as in
+# every round.
+set eco(clear_layers) {M1 M2 M3}
+set eco(clear_margin) 0.3
+set eco(clear_reach)  30.0
+# The libraries' max_transition (ps), which sign-off's electrical check
+# applies to every pin
+set eco(slew_limit)   320.0
+
+# The clock nets' shapes on those layers, in buckets of 10 um, read once
+proc clock_shapes {} {
+  global eco
+  if {[info exists ::clock_buckets]} {
+    return $::clock_buckets
+  }
+  set bucket [expr {10 * [[block] getDbUnitsPerMicron]}]
+  set ::clock_buckets [dict create]
+  set count 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        set layer [[lindex $shape 4] getName]
+        set rect [lindex $shape 5]
+      } else {
+        set layer [[lindex $shape 1] getName]
+        set rect [lindex $shape 2]
+      }
+      if {$layer ni $eco(clear_layers)} continue
+      lassign $rect x0 y0 x1 y1
+      for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+          dict lappend ::clock_buckets "$i,$j" $rect
+        }
+      }
+      incr count
+    }
+  }
+  puts "eco: $count clock wire shapes on $eco(clear_layers)"
+  return $::clock_buckets
+}
+
+# Places inst at the free run of sites nearest to x y (database units):
+# one that no placed cell and no clock shape (with the margin) overlaps.
+# Returns the distance from the aim in um.
+proc place_clear {inst x y} {
+  global eco
+  set block [block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($eco(clear_reach) * $dbu)}]
+  set margin [expr {round($eco(clear_margin) * $dbu)}]
+  set wx0 [expr {$x - $reach}]
+  set wx1 [expr {$x + $reach}]
+  set wy0 [expr {$y - $reach}]
+  set wy1 [expr {$y + $reach}]
+  set obstacles {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] in {NONE UNPLACED}} continue
+    if {[$other getName] eq [$inst getName]} continue
+    set box [$other getBBox]
+    if {[$box xMax] <= $wx0 || [$box xMin] >= $wx1 || [$box yMax] <= $wy0 || [$box yMin] >= $wy1} continue
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set bucket [expr {10 * $dbu}]
+  set buckets [clock_shapes]
+  set seen [dict create]
+  for {set i [expr {$wx0 / $bucket - 1}]} {$i <= $wx1 / $bucket + 1} {incr i} {
+    for {set j [expr {$wy0 / $bucket - 1}]} {$j <= $wy1 / $bucket + 1} {incr j} {
+      if {![dict exists $buckets "$i,$j"]} continue
+      foreach rect [dict get $buckets "$i,$j"] {
+        if {[dict exists $seen $rect]} continue
+        dict set seen $rect 1
+        lassign $rect x0 y0 x1 y1
+        lappend obstacles [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+          [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      }
+    }
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set ry0 [$box yMin]
+    set ry1 [$box yMax]
+    if {$ry1 - $ry0 != $height} continue
+    if {$ry1 <= $wy0 || $ry0 >= $wy1 || [$box xMax] <= $wx0 || [$box xMin] >= $wx1} continue
+    set step [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    set spans {}
+    foreach o $obstacles {
+      lassign $o ox0 oy0 ox1 oy1
+      if {$oy1 <= $ry0 || $oy0 >= $ry1} continue
+      lappend spans [list $ox0 $ox1]
+    }
+    set cursor [expr {max([$box xMin], $wx0)}]
+    set end [expr {min([$box xMax], $wx1)}]
+    lappend spans [list $end $end]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span s0 s1
+      if {$s0 > $cursor} {
+        # gap from cursor to s0
+        set g0 $cursor
+        set g1 [expr {min($s0, $end)}]
+        set aim [expr {min(max($x - $width / 2, $g0), $g1 - $width)}]
+        set at [expr {$origin + (($aim - $origin + $step - 1) / $step) * $step}]
+        if {$at + $width > $g1} {
+          set at [expr {$origin + (($aim - $origin) / $step) * $step}]
+        }
+        if {$at >= $g0 && $at + $width <= $g1} {
+          set distance [expr {abs($at + $width / 2 - $x) + abs(($ry0 + $ry1) / 2 - $y)}]
+          if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $at $ry0 [$row getOrient]]
+          }
+        }
+      }
+      set cursor [expr {max($cursor, $s1)}]
+      if {$cursor >= $end} break
+    }
+  }
+  if {![llength $best]} {
+    error "eco: no free sites clear of clock wires within $eco(clear_reach) um of [$inst getName]"
+  }
+  lassign $best distance at_x at_y orient
+  $inst setOrient $orient
+  $inst setLocation $at_x $at_y
+  $inst setPlacementStatus PLACED
+  return [microns $distance]
+}
+
+# A buffer that stands far from its loads drives all of the wire itself. In
+# run 26's second round, repair_design put wire14 (BUFx24) beside the
+# buffer that it split, 80 to 120 um east of the 16 clock gates' SE pins
+# on its net, and the rerouted net read up to 353.9 ps at SS (311.5 ps
+# before the round, against 320). In a targeted round, the driving buffer
+# or inverter of each signal net with two or more loads and a load pin over
+# the slew limit moves to a clear spot nearest its loads' centre, when that
+# lies more than the reach away. Nets into a partition are left to the
+# repeaters below.
+proc move_far_drivers {limit reach_um} {
+  set reach [expr {$reach_um * [[block] getDbUnitsPerMicron]}]
+  set moved 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    set block_load 0
+    foreach iterm $loads {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+    }
+    if {$block_load} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set worst 0.0
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$worst <= $limit} continue
+    set x [expr {round($x / [llength $loads])}]
+    set y [expr {round($y / [llength $loads])}]
+    set box [$driver getBBox]
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    if {$distance <= $reach} continue
+    set off [place_clear $inst $x $y]
+    puts [format "eco: %s (%s) on %s, slew %.1f ps, moved %.1f um to %.1f um from its %d loads' centre" \
+      [$inst getName] [[$inst getMaster] getName] [$net getName] $worst [microns $distance] $off [llength $loads]]
+    incr moved
+  }
+  return $moved
+}
+
+# Repeaters on one net, given by the level with its reason: count buffers
+# evenly spaced on the line from the driver to the loads' centre, the last
+# at the centre, each placed clear. The net keeps its driver; the last
+# repeater drives the loads.
+proc add_repeaters {name count master} {
+  set block [block]
+  set net [sta::sta_to_db_net [get_nets $name]]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "eco: net $name has no driver or no load to repeat"
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  set box [$driver getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set from $net
+  for {set k 1} {$k <= $count} {incr k} {
+    set index [incr ::repeaters]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${::eco_stage}_repeater_$index]
+    set to [odb::dbNet_create $block ${::eco_stage}_repeater_net_$index]
+    [$cell findITerm A] connect $from
+    [$cell findITerm Y] connect $to
+    set ax [expr {round($dx + ($x - $dx) * $k / $count)}]
+    set ay [expr {round($dy + ($y - $dy) * $k / $count)}]
+    set off [place_clear $cell $ax $ay]
+    puts [format "eco: %s: repeater %s (%s) %d of %d, %.1f um from its aim" \
+      $name [$cell getName] $master $k $count $off]
+    set from $to
+  }
+  foreach iterm $loads {
+    $iterm connect $from
+  }
+}
+set ::repeaters 0
 
 # ---------------------------------------------------------------------------
 # Clock gates that drive a partition's clock pin
@@ -249,12 +528,14 @@ if {$source eq "route" && [info procs level_move_clock_pins] ne "" && [level_mov
 # capacitance (u_broadcast.splat_data[857], 47.6 to 72.9 fF) or 24% of
 # resistance (net12309, which put _86975_/A at 344 ps at TT).
 set design_margin 20
-unset_case_analysis [get_ports $cts(static_ports)]
-repair_design -slew_margin $design_margin -cap_margin $design_margin
-set ::clock_tree_built 1
-read_constraints
-if {$source ne "route"} {
-  retime_changed_nets
+if {!$targeted} {
+  unset_case_analysis [get_ports $cts(static_ports)]
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
+  set ::clock_tree_built 1
+  read_constraints
+  if {$source ne "route"} {
+    retime_changed_nets
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -273,14 +554,31 @@ if {$source ne "route"} {
 # thousands of nets.
 set setup_margin 20.0
 set hold_margin  10.0
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-if {$source eq "route"} {
-  unset_dont_use $cts(hold_cells)
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $cts(hold_cells)
-} else {
+if {$targeted} {
+  # A targeted round: the moves and the level's repeaters, then hold pads
+  # where the changed nets need them. The slew limit is the libraries'
+  # max_transition, which sign-off's electrical check applies.
+  move_far_drivers $eco(slew_limit) 20.0
+  if {[info procs level_repeaters] ne ""} {
+    level_repeaters
+  }
   retime_changed_nets
   pad_hold_endpoints $hold_margin
+  set worst [worst_slack -max]
+  if {$worst < 0.0} {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+    error "eco: setup slack $worst ps after the targeted changes"
+  }
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  if {$source eq "route"} {
+    unset_dont_use $cts(hold_cells)
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $cts(hold_cells)
+  } else {
+    retime_changed_nets
+    pad_hold_endpoints $hold_margin
+  }
 }
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
@@ -321,69 +619,13 @@ foreach net [[block] getNets] {
   }
 }
 
-# The route holds every other wire as fixed metal (eco_route.tcl), so a
-# changed cell whose pins lie under another net's wires could not be
-# reached: run 24's first ECO route kept 14 violations (shorts and
-# end-of-line spacing on M2 and M3) from its third pass on. The nets whose
-# wires or vias on the lower layers pass over a changed cell are therefore
-# routed again too, with 0.2 um of margin round each cell for end-of-line
-# spacing; the router's patches count (flow/lib/wires.tcl). Cells are looked
-# up in buckets of 5 um.
-proc nets_over_cells {cells layers margin_um} {
-  set bucket [expr {5 * [[block] getDbUnitsPerMicron]}]
-  set margin [expr {round($margin_um * [[block] getDbUnitsPerMicron])}]
-  set boxes [dict create]
-  foreach name $cells {
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    lassign $area x0 y0 x1 y1
-    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-        dict lappend boxes "$i,$j" $area
-      }
-    }
-  }
-  set found {}
-  foreach net [[block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set hit 0
-    foreach shape [wire_shapes $wire] {
-      if {[lindex $shape 0] eq "via"} {
-        set layer [[lindex $shape 4] getName]
-        set rect [lindex $shape 5]
-      } else {
-        set layer [[lindex $shape 1] getName]
-        set rect [lindex $shape 2]
-      }
-      if {$layer ni $layers} continue
-      lassign $rect sx0 sy0 sx1 sy1
-      for {set i [expr {$sx0 / $bucket}]} {!$hit && $i <= $sx1 / $bucket} {incr i} {
-        for {set j [expr {$sy0 / $bucket}]} {!$hit && $j <= $sy1 / $bucket} {incr j} {
-          if {![dict exists $boxes "$i,$j"]} continue
-          foreach area [dict get $boxes "$i,$j"] {
-            lassign $area x0 y0 x1 y1
-            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
-              set hit 1
-              break
-            }
-          }
-        }
-      }
-      if {$hit} break
-    }
-    if {$hit} {
-      lappend found $net
-    }
-  }
-  return $found
-}
 set neighbours 0
 foreach net [nets_over_cells $changed {M1 M2 M3} 0.2] {
+  # A targeted round placed its cells clear of clock wires; one that the
+  # legalization moved under one would route the clock net again.
+  if {$targeted && [$net getSigType] eq "CLOCK"} {
+    error "eco: clock net [$net getName] has wires over a changed cell"
+  }
   if {![dict exists $dirty [$net getName]]} {
     dict set dirty [$net getName] $net
     incr neighbours

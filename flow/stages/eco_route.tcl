@@ -186,6 +186,29 @@ while {1} {
   if {![dict size $to_route]} {
     error "eco: $violations router violations name no signal net, see $out/${eco_stage}_drc.rpt"
   }
+  # As in the ECO stage, the nets whose wires pass over the named nets'
+  # cells are routed again with them. Run 27's second round routed its 24
+  # named nets alone, and the router stopped on DRT-0218 (guide not
+  # connected to the design) after warnings of pins not covered by a guide,
+  # such as _72266_/Y of _38081_. Held wires over those pins are the
+  # suspected cause, not an established one; no second round has run
+  # since this change.
+  set cells {}
+  dict for {name net} $to_route {
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+  }
+  set neighbours 0
+  foreach net [nets_over_cells [lsort -unique $cells] {M1 M2 M3} 0.2] {
+    if {[dict exists $to_route [$net getName]]} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set to_route [$net getName] $net
+    incr neighbours
+  }
+  puts "eco: $neighbours nets with wires over the named nets' cells are routed again too"
   incr round
 }
 
