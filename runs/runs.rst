@@ -54,6 +54,8 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 26    crux_ssr    ECO          -2.1      -2.1      -0.7       --         71,409    0     10,794       ``crux_ssr_backend_10.rst``
 26    crux_ssr    sign-off     +6.0      0         +5.3       0          71,409    0     10,609       ``crux_ssr_backend_10.rst``
 27    crux_ssr    ECO          --        --        --         --         --        40    --           ``crux_ssr_backend_10.rst``
+28    crux_ssr    ECO          -2.1      -2.1      -0.7       --         71,411    0     10,794       ``crux_ssr_backend_11.rst``
+28    crux_ssr    sign-off     +7.4      0         +5.0       0          71,411    0     10,609       ``crux_ssr_backend_11.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -129,6 +131,12 @@ Its ECO row is the flow's own on the round's extraction; its sign-off row
 is the full recorded run on the finished layout. Run 27 is a third round
 on run 26's result (commit a6ce7d1), whose route stopped with 40
 violations left; its DRC figure is the router's count.
+
+Run 28 is a third, targeted round on run 26's routed result (stages of
+commit 28e3689: one buffer moved, two repeaters, no repair), with the
+finish, GDS and a full recorded sign-off. Its ECO row is the flow's own on
+the round's extraction, which reads the SDC after placement estimates as
+in run 26; its sign-off row is the full recorded run.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.

@@ -17,20 +17,20 @@ on ASAP7 RVT and LVT cells. The partition `crux_tile` passes sign-off
 (run 24, SIGNOFF PASS with setup +24.6 ps and hold +3.7 ps, recorded in
 `runs/signoff.csv`). The top is run 24's routed database, built on that
 partition with the partitions' clock gates at a hub beside the clock port,
-finished after two ECO rounds whose routes hold every other wire fixed
-(run 26, `runs/crux_ssr_backend_10.rst`). Sign-off on it (recorded,
-SIGNOFF OPEN) passes slack in both modes at every corner (hold +5.3 ps
-at FF), clocks, DRC, LVS, equivalence, the rtl proof, crossings, the
-bench, gate-level simulation and power. It is open on slew (12
-clock-gate SE pins on one scan-enable net, up to 358 ps against 320) and
-supply drop (2.50% against its 1.7% share). Flat timing through both
-levels fails setup by 141.5 ps at SS on two partition registers behind
-one weakly driven broadcast net, which sign-off's partition view does not
-show. Skew through the hierarchy is 128.2 ps at SS and 133.8 ps at FF
-against 100, and the IR sum 2.76% against 2.5%. Idle power, gating,
-scan shift, the four-state reset, the floorplan rules and the SLVT check
-pass. Every open item is listed in `signoff/pending`, and the runs are
-recorded in `runs/`.
+finished after three ECO rounds whose routes hold every other wire fixed,
+the third a targeted one (run 28, `runs/crux_ssr_backend_11.rst`).
+Sign-off on it (recorded, SIGNOFF OPEN, 28 passed) passes slack in
+both modes at every corner, slew, capacitance and fanout, clocks, DRC,
+LVS, equivalence, the rtl proof, crossings, the bench, gate-level
+simulation and power. It is open on supply drop alone (2.50% on VDD and
+2.41% on VSS against its 1.7% share). Flat timing through both levels
+passes setup and hold (+10.9 ps and +3.7 ps at worst), but skew through
+the hierarchy is 128.2 ps at SS and 133.8 ps at FF against 100, and the
+IR sum 2.76% against 2.5%. The skew needs a new top clock tree and the
+drop a new top grid, so both wait for a rebuild of the top. Idle power,
+gating, scan shift, the four-state reset, the floorplan rules and the
+SLVT check pass. Every open item is listed in
+`signoff/pending`, and the runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -40,8 +40,9 @@ run 20 rebuilt it with the same figures from commit 1039a24. Run 21 was
 built from commit 1d0bad4, and run 22 (both levels) from commit 2e7618d.
 Run 24's partition was built from commit 83b4179 and its top from commit
 484b72f, its first ECO with the stages of commit 2959d9f; run 25 is that
-top with the ECO stages of commit 5192137, and run 26 adds the second ECO
-round of commit 87d693f.
+top with the ECO stages of commit 5192137, run 26 adds the second ECO
+round of commit 87d693f, and run 28 the targeted third round of commit
+28e3689.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,19 +58,19 @@ round of commit 87d693f.
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
-| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | pass; hold +6.4 ps at SS, +11.8 ps at TT, +5.3 ps at FF | run 26 |
-| Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 26 |
-| Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 26, `scripts/ir_sum.py` |
-| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 26 |
-| Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | pass (run 24 without ECO: 61.0 ps and 69.6 ps) | run 26 |
-| Top max slew | 320 ps | 12 clock-gate SE pins over, 358.1 ps at FF (open) | run 26 |
+| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | pass; setup +7.4 ps at SS; hold +5.0 ps at SS, +11.2 ps at TT, +5.2 ps at FF | run 28 |
+| Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 28 |
+| Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 28, `scripts/ir_sum.py` |
+| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 28 |
+| Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | pass (run 24 without ECO: 61.0 ps and 69.6 ps) | run 28 |
+| Top max slew | 320 ps | pass (run 26: 12 clock-gate SE pins over, 358.1 ps at FF) | run 28 |
 | Top global route | no overflow | 0 | run 24 |
-| Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO routes 0 (11,665 and 4,819 after their first passes) | runs 24 to 26 |
-| Skew through the hierarchy | 100 ps | 128.2 ps at SS, 133.8 ps at FF (open) | run 26, `scripts/flat_timing.py` |
-| Flat setup and hold, both levels | 0 or more | setup -141.5 ps (func SS, open); hold +3.6 ps (SS) and +3.7 ps (FF) | run 26, `scripts/flat_timing.py` |
-| Top and die idle standard-cell power | 15% of full load | top 12.92%, die 6.82% | run 26, `scripts/idle_power.py` |
-| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 26, `scripts/scan_shift.py` |
-| No SLVT instance | none | none in the 23 netlists and databases built | run 26, `scripts/no_slvt.py` |
+| Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO routes 0 (11,665, 4,819 and 329 after their first passes) | runs 24 to 28 |
+| Skew through the hierarchy | 100 ps | 128.2 ps at SS, 133.8 ps at FF (open) | run 28, `scripts/flat_timing.py` |
+| Flat setup and hold, both levels | 0 or more | setup +10.9 ps (func SS; run 26: -141.5 ps); hold +4.9 ps (SS) and +3.7 ps (FF) | run 28, `scripts/flat_timing.py` |
+| Top and die idle standard-cell power | 15% of full load | top 12.92%, die 6.82% | run 28, `scripts/idle_power.py` |
+| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 28, `scripts/scan_shift.py` |
+| No SLVT instance | none | none in the 24 netlists and databases built | run 28, `scripts/no_slvt.py` |
 | Partition cells | 24,000 estimate, 48,000 ceiling | 50,464 synthesized, 45,369 logic | run 22 |
 | Top's own cells | 18,000 estimate, 36,000 ceiling | 54,711 synthesized, 50,020 logic | run 15 |
 
@@ -134,8 +135,11 @@ and SLVT cells (`scripts/no_slvt.py`).
   may see the partitions' busy levels from before their own reset arrives.
   This was found by reasoning and is not tested: the bench's resets are
   40 ns long.
-- Six of the top draw's surviving mutants (13, 21, 92, 93, 104, 109) have
-  not been analysed; the top's draw passes at 26 of 30 against 26 needed.
+- Nine of the top's drawn mutants survive in run 28's sign-off and have no
+  test that catches them yet: 3, 4, 13 and 16 of the draw over all modules
+  (26 of 30 caught, 26 needed) and 92, 93, 104, 108 and 109 of the control
+  draw (15 of 20 caught, 14 needed); `mutants.csv` of the sign-off run
+  names each one's change.
 - The flat timing reuses one partition extraction for all eight copies, so
   coupling between the top's M7 wires and the partitions' wiring is not
   modelled.
@@ -151,7 +155,8 @@ and SLVT cells (`scripts/no_slvt.py`).
   estimates (run 24: up to 53% more capacitance on a rerouted net). The
   ECO repairs with margins (20% slew and capacitance, 20 ps setup, 10 ps
   hold), and sign-off still read three slew misses at SS after run 25 and
-  twelve after run 26.
+  twelve after run 26; the targeted third round (run 28) moved the buffer
+  behind the twelve.
 - The first ECO round times a net that its repairs split from the net's
   old extraction. In run 25 the port net `surfel_data[81]` kept its whole
   routed load after `wire4097` split it, and the hold repair read
@@ -166,20 +171,25 @@ and SLVT cells (`scripts/no_slvt.py`).
 - The ECO route's later rounds, which reroute the nets that the router's
   report names, failed the one time they ran: run 27's second round
   stopped on DRT-0218 (a guide not connected to the design) after its
-  first left 40 violations.
+  first left 40 violations. A later round now routes the named nets'
+  neighbours with them; no later round has run since.
 - The partitions' input pins carry no slew limit in their abstract, so
-  neither the flow nor sign-off checks them. In run 26, 525 of 2,352
-  partition input pins read over 320 ps at SS, up to 1,172 ps at
-  `u_tile_7/splat_data[54]`: the `u_broadcast.splat_data` nets, each
-  driven by one inverter to the two partitions of a column. Flat timing
-  fails setup by 141.5 ps behind one of them, which sign-off passes.
-- CI took 4,012 s on its last landing, against an aim of 20 minutes.
+  neither the flow nor sign-off checks them. In run 28, 523 of 2,352
+  partition input pins read over 320 ps at SS, up to 1,035 ps at
+  `u_tile_7/splat_data[193]`: nearly all are `splat_data` pins of
+  `u_tile_6` and `u_tile_7`, each net driven by one inverter over about
+  305 um of wire, 210 um of it on M2 and M3 (run 26's count). Flat timing passes them all
+  since run 28, whose third ECO round put two repeaters on the one net
+  behind which it had failed by 141.5 ps (1,172 ps at its pins before,
+  56 ps after). Buffering the broadcast nets at placement is the fix
+  still to make, at the next build of the top.
+- CI took 3,652 s on its last landing, against an aim of 20 minutes.
 - The flow's own reports read the top's SDC after placement estimates, so
   their port budgets start from another reference register than
   sign-off's (run 24's ECO: -17.4 ps of setup in the flow's report, -6.1
   ps in flat timing; run 25's ECO: -24.3 ps of hold in the flow's report,
-  -18.9 ps at sign-off; run 26: -2.1 ps of setup and -0.7 ps of hold in
-  the flow's report, both passing at sign-off).
+  -18.9 ps at sign-off; runs 26 and 28: -2.1 ps of setup and -0.7 ps of
+  hold in the flow's report, both passing at sign-off).
 - Synthesis merges the eight tile_rst_n registers of the top into one, which
   then drives the resets of all eight partitions across the die.
 
