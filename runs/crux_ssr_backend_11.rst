@@ -71,6 +71,13 @@ the sites nearer lie under the clock gates' wiring. The route (774 s at 8
 threads, 41 nets) went from 329 violations after its first pass to 2
 after the fourth and 0 after the sixth, in its first round.
 
+The second round's stage, run again with this commit's
+``flow/stages/eco.tcl`` from run 25's routed result in a folder of its
+own, wrote the same ``eco2_edit.def`` and ``eco2_nets.txt`` as run 26,
+byte for byte, and the same log, so the targeted round leaves the
+earlier rounds as they were. The first round's stage and the routes were
+not run again.
+
 A second change in ``flow/stages/eco_route.tcl`` routes, in a later route
 round, the nets whose wires pass over the named nets' cells together with
 them. It did not run here (the first round ended clean), so whether it

@@ -139,7 +139,13 @@ and SLVT cells (`scripts/no_slvt.py`).
   test that catches them yet: 3, 4, 13 and 16 of the draw over all modules
   (26 of 30 caught, 26 needed) and 92, 93, 104, 108 and 109 of the control
   draw (15 of 20 caught, 14 needed); `mutants.csv` of the sign-off run
-  names each one's change.
+  names each one's change. By reading the RTL only: 93 (`start` stuck at
+  1 in `reg_port`) changes the port only if the host changes `reg_addr`,
+  `reg_write` or `reg_wdata` before `reg_ack` rises, which the handshake
+  forbids (`doc/interface.rst`, section 4.1); 104 (the read capture's
+  enable inverted) changes a read only if the register changes in the
+  few cycles between the access and the acknowledgment. The others have
+  not been looked at.
 - The flat timing reuses one partition extraction for all eight copies, so
   coupling between the top's M7 wires and the partitions' wiring is not
   modelled.
