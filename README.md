@@ -182,13 +182,13 @@ and SLVT cells (`scripts/no_slvt.py`).
 - The partitions' input pins carry no slew limit in their abstract, so
   neither the flow nor sign-off checks them. In run 28, 523 of 2,352
   partition input pins read over 320 ps at SS, up to 1,035 ps at
-  `u_tile_7/splat_data[193]`: nearly all are `splat_data` pins of
+  `u_tile_7/splat_data[193]`. Nearly all are `splat_data` pins of
   `u_tile_6` and `u_tile_7`, each net driven by one inverter over about
-  305 um of wire, 210 um of it on M2 and M3 (run 26's count). Flat timing passes them all
-  since run 28, whose third ECO round put two repeaters on the one net
-  behind which it had failed by 141.5 ps (1,172 ps at its pins before,
-  56 ps after). Buffering the broadcast nets at placement is the fix
-  still to make, at the next build of the top.
+  305 um of wire, 210 um of it on M2 and M3 (run 26's count). Flat timing
+  passes them all in run 28, whose third ECO round put two repeaters on
+  the one net behind which it had failed by 141.5 ps (1,172 ps at its
+  pins before, 56 ps after). Buffering the broadcast nets at placement
+  is the fix still to make, at the next build of the top.
 - CI took 3,652 s on its last landing, against an aim of 20 minutes.
 - The flow's own reports read the top's SDC after placement estimates, so
   their port budgets start from another reference register than
