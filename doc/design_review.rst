@@ -41,18 +41,18 @@ R4    high      A drain FIFO sized to the round trip loses       One beat per pu
                 collide in the merge chain.                                                                        Murphi model ``tile_messages``.
 R5    high      SRAM power of 192 mW fed from single points per  The drop is shared as 0.8% in the partition       ``signoff run`` check ir at both levels, and
                 rail at a 50 um pitch gives 2.7%, above the      and 1.7% at the top, with bumps of 16 um on a     the project's script that adds the two drops
-                whole 2.5% budget.                               40 um pitch modelled as points along M9.          (not run yet, see section 2).
-R6    medium    The attribute memory is never cleared, so        The drain outputs zero index, normal and color    Bench run ``first_band``; gate-level runs from
+                whole 2.5% budget.                               40 um pitch modelled as points along M9.          (``scripts/ir_sum.py``).
+R6    medium    The attribute memory is never cleared, so        The drain outputs zero index, normal and color    Bench run ``first_band``. Gate-level runs from
                 uncovered pixels of the first band show          for every pixel whose flags mark it unwritten     random and all-ones memories (``signoff``
-                power-up contents.                               (spec 3.7).                                       gatesim, not run yet).
-R7    medium    Yosys ties an inferred clock gate's test enable  The synthesis script connects every inferred      Scan shift simulation through every chain (not
-                to a constant, so chains shift stale bits in     gate's test enable to ``test_mode``.              run yet). The CI floorplan check, seen to fail
+                power-up contents.                               (spec 3.7).                                       gatesim).
+R7    medium    Yosys ties an inferred clock gate's test enable  The synthesis script connects every inferred      Scan shift simulation through every chain.
+                to a constant, so chains shift stale bits in     gate's test enable to ``test_mode``.              The CI floorplan check, seen to fail
                 shift mode.                                                                                        on a netlist with a tied test enable.
-R8    medium    A 40 um spine holds about 1,100 derated M4 and   Spine first estimate 60 um, die about 712 x       Top global route with no overflow (not run
-                M6 tracks against about 850 crossing nets.       238 um, fixed at global route.                    yet).
+R8    medium    A 40 um spine holds about 1,100 derated M4 and   Spine first estimate 60 um, die about 712 x       Top global route with no overflow.
+                M6 tracks against about 850 crossing nets.       238 um, fixed at global route.
 R9    medium    The top's IR run loads the M8 and M9 grid only   The top's configuration gives each partition      ``signoff run`` check ir at the top, with the
                 with its own cells, because a partition's        instance its power from the partition's own       report's total held against 192 mW plus the
-                timing view carries no power. The 192 mW of      run, which counts its eight macros.               partitions' cell power (not run yet).
+                timing view carries no power. The 192 mW of      run, which counts its eight macros.               partitions' cell power.
                 SRAM power is left out.
 R10   high      A ``tile_done`` that stays high until the drain  ``tile_done`` is a level that falls on the        Bench run ``done_stale``. Murphi model
                 ends lets the sequencer start band N+1's drain   tile's first pull of a band and rises after       ``tile_messages``.
@@ -62,8 +62,8 @@ R11   high      A core reset between the two beats of a surfel   Bit 127 of ever
                 makes the ingress pair the held second beat      A first beat always starts a surfel, and a        beats while the source holds the second beat).
                 with the next first beat, and every later        second beat without a held first beat is
                 surfel is misaligned.                            discarded (interface 2.4).
-R12   low       The splat record grew from the planned 230 bits  The spine height stays at its 60 um estimate      Top global route with no overflow (not run
-                to 277 (normalized conic, reciprocal scales and  and is checked at global route, since the 47      yet).
+R12   low       The splat record grew from the planned 230 bits  The spine height stays at its 60 um estimate      Top global route with no overflow.
+                to 277 (normalized conic, reciprocal scales and  and is checked at global route, since the 47
                 depth slopes), adding 47 nets to the broadcast   nets are within the margin of R8.
                 bus across the spine.
 ====  ========  ===============================================  ================================================  ==============================================
@@ -84,22 +84,28 @@ R3    ``idle_tiles``, ``core_reset`` and ``both_resets`` pass with the assertion
       ``tile_messages`` passes and fails on a late record start term
 R4    ``backpressure`` passes with the assertion on; ``tile_messages`` fails on
       unpadded pull paths and passes as specified
-R5    the partition's ir check passes at 0.26% of its 0.8% share (run 13); the top's
-      ir run and the sum of both levels (``scripts/ir_sum.py``) are not run yet
-R6    ``first_band`` passes, and so does every gate-level run of the partition's
-      sign-off (run 13, gatesim)
-R7    the partition's scan shift simulation passes on all eight chains; the
-      floorplan check fails on its case with a tied test enable
-R8    the top's global route has no overflow (runs 16 and 17) with the spine at
-      90.72 um and the scan chains ordered by location; earlier passes overflowed
-      by 77,699 (run 14) and 15,083 (run 15). Run 19, with the supply stacks held
-      to four cuts, routed in detail with no violations (runs/crux_ssr_backend_03.rst)
-R9    not run; the top's configuration loads each partition with its own run's
-      power, 42.6 mW in the partition's first full run (run 10)
+R5    the partition's ir check passes at 0.26% of its 0.8% share (run 24). The top's
+      ir check is open at 2.50% on VDD and 2.41% on VSS against its 1.7% share,
+      and so is the sum of both levels (``scripts/ir_sum.py``) at 2.76% on VDD and
+      2.67% on VSS against 2.5% (both run 28)
+R6    ``first_band`` passes. Sign-off's gatesim check, which runs the bench on the
+      synthesized and final netlists from three random starts and from all ones,
+      passes on the partition (run 24) and on the top (run 28)
+R7    the scan shift simulation passes on all eight chains of the partition (run 24)
+      and on all 68 of the top's final netlist (run 28); the floorplan check fails on
+      its case with a tied test enable
+R8    the top's global route has no overflow with the spine at 90.72 um and the scan
+      chains ordered by location, and its detailed route ends with no violations
+      (run 24). The routes of the ECO rounds also end clean (runs 25, 26 and 28),
+      and sign-off's routing and DRC checks pass on the finished layout (run 28)
+R9    the top's ir check loads each partition with the power of the partition's own
+      sign-off run (42.70 mW, run 24) and is open at 2.50% on VDD and 2.41% on VSS
+      against 1.7% (run 28). The report's total, 351.1 mW, is the eight partitions'
+      8 x 42.70 mW, which count their memories, and 9.5 mW of the top's own cells
 R10   ``done_stale`` passes; ``tile_messages`` fails on a done held to the drain's end
 R11   ``beats`` passes, including a core reset between the two beats
-R12   as R8: no overflow at global route and a clean detailed route with the
-      277-bit bus (run 19)
+R12   as R8, with the 277-bit bus: no overflow at global route and a clean
+      detailed route (run 24), and sign-off's routing and DRC checks pass (run 28)
 ====  ================================================================================
 
 3 Cases found sound

@@ -49,6 +49,12 @@ Both resets are asserted low and may be asserted asynchronously. Each must be
 held low for at least 8 ``reg_clk`` cycles with both clocks running. A reset
 of one domain alone is allowed and leaves the other domain working.
 
+``surfel_ready`` and ``pixel_valid`` fall as soon as ``core_rst_n`` is
+asserted, and ``reg_ack`` and ``reg_rdata`` as soon as either reset is
+asserted, without waiting for a clock edge. These falling edges are
+asynchronous to the port's clock, so a neighbour that is not reset with the
+macro must sample them as asynchronous signals.
+
 3 Power
 =======
 

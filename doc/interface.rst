@@ -59,9 +59,11 @@ reg_clk registers and shifts on ``reg_clk``, so ``scan_in[3]`` and
 
 A beat is transferred at a rising edge of ``core_clk`` where
 ``surfel_valid`` and ``surfel_ready`` are both 1. The source may raise or
-drop ``surfel_valid`` at any time. ``surfel_ready`` is driven from a register
-and does not depend on ``surfel_valid`` in the same cycle. A surfel is two
-beats, a first beat and a second beat.
+drop ``surfel_valid`` at any time. ``surfel_ready`` comes from a register and
+does not depend on ``surfel_valid`` in the same cycle. It falls as soon as
+``core_rst_n`` is asserted, without waiting for a clock edge, so no beat is
+transferred at the first clock edge of a core reset. A surfel is two beats,
+a first beat and a second beat.
 
 2.2 First beat
 --------------
@@ -104,9 +106,10 @@ Bits       Name      Format  Meaning
 
 A beat with ``first`` = 1 always starts a surfel and discards any first beat
 held without its second beat. A beat with ``first`` = 0 completes the held
-first beat, and is discarded when no first beat is held. After either reset
+first beat, and is discarded when no first beat is held. After a core reset
 no first beat is held, so a source that was stopped between the two beats of
-a surfel loses only that surfel and later surfels stay aligned.
+a surfel loses only that surfel and later surfels stay aligned. A
+register-port reset leaves the pairing as it is.
 
 A surfel with ``band_end`` = 1 is the last surfel of its band. A surfel with
 ``skip`` = 1 draws nothing but still counts for ``band_end``, so an empty band
@@ -120,8 +123,11 @@ is one skipped surfel with ``band_end`` set.
 
 A beat is transferred at a rising edge of ``core_clk`` where ``pixel_valid``
 and ``pixel_ready`` are both 1. Once ``pixel_valid`` is 1 it stays 1, with
-``pixel_data`` unchanged, until the beat is transferred. ``pixel_ready`` may
-be held low for any number of cycles, and no beat is lost or repeated.
+``pixel_data`` unchanged, until the beat is transferred or a core reset is
+asserted. ``pixel_valid`` comes from a register and falls as soon as
+``core_rst_n`` is asserted, without waiting for a clock edge, and no beat is
+transferred at the first clock edge of the reset. ``pixel_ready`` may be held
+low for any number of cycles, and no beat is lost or repeated.
 
 3.2 Order
 ---------
@@ -167,6 +173,9 @@ is valid while ``reg_ack`` is 1. The host then drops ``reg_req``, and the
 block drops ``reg_ack``. The host must hold ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` until ``reg_ack`` rises, and must not raise ``reg_req`` again
 before ``reg_ack`` has fallen. ``reg_rdata`` is zero while ``reg_ack`` is 0.
+``reg_ack`` and ``reg_rdata`` come from registers and fall as soon as either
+reset is asserted, without waiting for a clock edge, so the host never sees
+``reg_ack`` at 1 at the first ``reg_clk`` edge of a reset.
 
 4.2 Register map
 ----------------
@@ -209,7 +218,8 @@ lengths must be at least 128 pixels.
 
 COMMIT bit 0 reads as 1 from a commit until the staged set has been copied
 for a band. STATUS bit 0 is 1 once every tile has finished its clear sweep
-after the last core reset. STATUS [15:8] counts drained bands modulo 256.
+after the last core reset. STATUS [15:8] counts, modulo 256, the bands
+whose last beat has been transferred.
 
 4.3 Parameter sets
 ------------------
@@ -224,15 +234,17 @@ writes the next set only after it has read COMMIT bit 0 as 0.
 
 Requests that meet on one resource resolve as follows.
 
-=================================================  ===============================================================
-Case                                               Outcome
-=================================================  ===============================================================
-Staged register written during a band              Only the staged set changes; the band keeps its set
-Staged register written in the cycle of the copy   The copy takes the old value; the write stays staged
-COMMIT written in the cycle of the copy            The copy clears the old commit; bit 0 stays 1 for the next band
-COMMIT written while bit 0 is already 1            No change
-First surfel arrives with no commit pending        It waits; the surfel link stalls behind it
-=================================================  ===============================================================
+==========================================================  ===============================================================
+Case                                                        Outcome
+==========================================================  ===============================================================
+Staged register written during a band                       Only the staged set changes; the band keeps its set
+Staged register written after the commit, before the copy   The copy takes the new value
+Staged register written in the cycle of the copy            The copy takes the old value; the write stays staged
+COMMIT written in the cycle of the copy                     The copy clears the old commit; bit 0 stays 1 for the next band
+COMMIT written while bit 0 is already 1                     No change
+First surfel arrives with no commit pending                 It waits at the head of the four-entry surfel FIFO, and the
+                                                            link takes three more surfels, then stalls
+==========================================================  ===============================================================
 
 5 Resets
 ========
@@ -264,5 +276,6 @@ after the reset.
 ============
 
 With six multipliers the block accepts one surfel every 12 cycles in steady
-state, and each tile tests one 2x2 quad per cycle. The drain returns one
-beat per cycle while ``pixel_ready`` is 1.
+state, and each tile tests one 2x2 quad per cycle while its queue holds
+records, with no idle cycle between them. The drain returns one beat per
+cycle while ``pixel_ready`` is 1.

@@ -90,11 +90,13 @@ clock_ctrl          root clock gates, one per tile and one per top group
 ------------------
 
 Beats are paired as the interface states. A completed surfel is decoded and
-written into a four-entry FIFO. ``surfel_ready`` is a register that is 1 when
-the FIFO will have room for a surfel after this cycle's transfers, and it is
-0 during a core reset and until every tile has ended its clear sweep. The
-octahedral normal (ou, ov) is decoded to an unnormalized vector (nx, ny, nz)
-in s1.14 as below, where nx and ny start as ou x 32 and ov x 32.
+written into a four-entry FIFO. ``surfel_ready`` comes from a register that
+is 1 when the FIFO will have room for a surfel after this cycle's transfers.
+It is gated by the core reset synchronizer's output, so it falls as soon as
+``core_rst_n`` is asserted, without waiting for a clock edge, and it stays 0
+until every tile has ended its clear sweep. The octahedral normal (ou, ov) is
+decoded to an unnormalized vector (nx, ny, nz) in s1.14 as below, where nx
+and ny start as ou x 32 and ov x 32.
 
 * nz = 16384 - \|nx\| - \|ny\|.
 * If nz < 0, the new nx is 16384 - \|ny\| with the sign of the old nx (0
@@ -107,12 +109,14 @@ The radius r enters as its 15-bit value with a zero sign bit.
 -------------
 
 A surfel is the first of its band if it is the first after a core reset or
-the first after a surfel with ``band_end``. It waits at setup entry until
-COMMIT bit 0 is 1 and no surfel of the previous band is in the setup engine
-or in splat_cull. The staged set is then copied to the active set, COMMIT bit
-0 clears, and the surfel enters setup. Later surfels of the band enter
-without waiting. The active set is read by the setup engine directly, which
-is safe because it changes only while the engine and the cull are empty.
+the first after a surfel with ``band_end``. It waits at the head of the
+four-entry surfel FIFO until COMMIT bit 0 is 1 and no surfel of the previous
+band is in the setup engine or in splat_cull. Meanwhile the surfel link takes
+three more surfels, then stalls. The staged set is then copied to the active
+set, COMMIT bit 0 clears, and the surfel enters setup. Later surfels of the
+band enter without waiting. The active set is read by the setup engine
+directly, which is safe because it changes only while the engine and the cull
+are empty.
 
 2.4 Setup program
 -----------------
