@@ -36,6 +36,11 @@ if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
 }
 set_load 5.0 [all_outputs]
 
+# The partitions' timing views carry no slew limit on their pins, so the
+# cells' own 320 ps limit is set on the whole design, where it binds only
+# those pins, and repair buffers the broadcast nets into them.
+set_max_transition 320.0 [current_design]
+
 # ---------------------------------------------------------------------------
 # Derates
 # ---------------------------------------------------------------------------

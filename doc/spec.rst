@@ -489,8 +489,9 @@ test pins between columns 1 and 2, and the scan pins of partitions 0 to 3
 and of the top's own chains between columns 0 and 1, those of partitions 4
 to 7 between columns 2 and 3, so that no scan wire crosses more than two
 columns. The top routes signals on M2 to M7 and its supply on M8 and M9. M7,
-which is vertical, is the only signal layer over the partitions. Under each
-supply comes down from M9 through M8 straps 1.6 um wide every 10 um and M7
+which is vertical, is the only signal layer over the partitions. The
+supply comes down from M9 straps 2.0 um wide under the bump columns through
+M8 straps 2.0 um wide every 6 um and M7
 pairs (VSS and VDD, 0.544 um wide, 1 um apart) every 17.892 um to the rails
 and to the partitions' M6 pins. The M7 pitch is a twelfth of the column
 pitch, so that a pair straddles every partition's centre line, and the pairs

@@ -55,13 +55,19 @@ set cts(hold_cells)        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP
 # slow corner with the next stage as its load, and the last buffer of a
 # leaf's chain drives the registers. In run 21 a BUFx4 there gave 87 ps of
 # clock-pin slew at the typical corner on leaves of 12 registers, against 60.
+#
+# The delay and trim cells are LVT, like the tree's buffers and the
+# partitions' repeaters. An RVT HB4xp67 chain is 2.05 times as slow at SS as
+# at FF, against about 1.7 for the LVT buffers, so in run 28 the top's
+# registers reached their pins 299 to 422 ps later at SS than at FF, and
+# skew through the hierarchy was 133.8 ps at FF. HB4xp67 in LVT takes 1.83.
 set cts(balance_clock)     core_clk
 set cts(balance_quantile)  0.9
 set cts(balance_tolerance) 30.0
-set cts(delay_cell)        HB4xp67_ASAP7_75t_R
-set cts(delay_step)        87.0
-set cts(trim_cell)         BUFx2_ASAP7_75t_R
-set cts(trim_step)         18.0
+set cts(delay_cell)        HB4xp67_ASAP7_75t_L
+set cts(delay_step)        65.0
+set cts(trim_cell)         BUFx2_ASAP7_75t_L
+set cts(trim_step)         14.0
 set cts(leaf_cell)         BUFx8_ASAP7_75t_R
 set cts(leaf_step)         36.0
 

@@ -69,6 +69,14 @@ set fp(scan_band)        5.0
 # The M7 pairs repeat 12 times a tile pitch (214.704 um), so that a VSS and a
 # VDD strap straddle every tile's centre line. The M7 width stays under M7's
 # 0.64 um limit and off its 64 nm steps.
+#
+# The drop analysis feeds each partition's whole current into its M6 bars at
+# the partition's centre line, so it flows up the nearest M7 strap and then
+# along M8 to the bump column, up to 19 um away. With 1.6 um M8 straps every
+# 10 um that path gave 2.50% on VDD and 2.41% on VSS against 1.7% (runs 22
+# to 28). M8 and M9 straps are now as wide as the layers allow (2.0 um), and
+# M8 repeats every 6 um, at its 1.0 um wide-metal spacing. The M9 centres and
+# so the bump points stay where they were.
 set pdn(pin_layers)      {M9}
 set pdn(rail_width)      0.018
 set pdn(rail_pitch)      0.54
@@ -76,14 +84,14 @@ set pdn(m7_width)        0.544
 set pdn(m7_spacing)      1.0
 set pdn(m7_pitch)        17.892
 set pdn(m7_offset)       16.256
-set pdn(m8_width)        1.6
-set pdn(m8_spacing)      3.4
-set pdn(m8_pitch)        10.0
-set pdn(m8_offset)       2.5
-set pdn(m9_width)        1.6
-set pdn(m9_spacing)      18.4
+set pdn(m8_width)        2.0
+set pdn(m8_spacing)      1.0
+set pdn(m8_pitch)        6.0
+set pdn(m8_offset)       2.0
+set pdn(m9_width)        2.0
+set pdn(m9_spacing)      18.0
 set pdn(m9_pitch)        40.0
-set pdn(m9_offset)       10.0
+set pdn(m9_offset)       9.8
 set pdn(stack_cuts)      4
 set pdn(v6_pitch)        0.078
 set pdn(v8_pitch)        0.114
