@@ -5,7 +5,7 @@
 TILE_BACKEND       := $(TILE_PHYSICAL) flow/lib/clock.tcl flow/crux_tile/clock.tcl
 TILE_SIGNOFF       := build/signoff/crux_tile
 
-.PHONY: cts-tile groute-tile route-tile finish-tile gds-tile signoff-tile
+.PHONY: cts-tile groute-tile route-tile finish-tile gds-tile sdc-tile signoff-tile
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -52,6 +52,22 @@ gds-tile: finish-tile
 	    --top crux_tile --out $(TILE)/final.gds
 
 # ---------------------------------------------------------------------------
+# Hand-off constraints
+# ---------------------------------------------------------------------------
+
+# One file per mode, written from the final database with the port budgets'
+# reference registers resolved, so that it reads without the sign-off tools.
+MODES              := func shift
+
+sdc-tile: finish-tile
+	for mode in $(MODES); do \
+	  LEVEL=crux_tile $(STAGE) $(TILE) sdc_$$mode --time-limit 1800 \
+	    --inputs $(OR_LIB) flow/stages/handoff_sdc.tcl $(TILE_PHYSICAL) $(TILE)/final.odb $(TILE)/final.spef \
+	    --outputs $(TILE)/crux_tile_$$mode.sdc \
+	    -- env SIGNOFF_MODE=$$mode $(OPENROAD) flow/stages/handoff_sdc.tcl || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
@@ -65,7 +81,8 @@ signoff-tile: gds-tile
 TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/lib/scan.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
 TOP_SIGNOFF        := build/signoff/crux_ssr
 
-.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top finish-top gds-top signoff-top
+.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top finish-top gds-top \
+        abstract-top sdc-top signoff-top
 
 cts-top: place-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) cts --time-limit 5400 \
@@ -164,6 +181,24 @@ gds-top: finish-top gds-tile
 	  -- $(PYTHON_EXE) flow/stages/gds.py --kit $(KIT) --def $(TOP)/final.def \
 	    --block $(TILE)/crux_tile.lef $(TILE)/final.gds --top crux_ssr --out $(TOP)/final.gds
 
+TOP_CORNERS        := slow typical fast
+
+abstract-top: finish-top
+	for corner in $(TOP_CORNERS); do \
+	  LEVEL=crux_ssr CORNER=$$corner ABSTRACT_SOURCE=final $(STAGE) $(TOP) abstract_$$corner --time-limit 3600 \
+	    --inputs $(OR_LIB) flow/stages/abstract.tcl $(TOP_PHYSICAL) $(TILE_VIEWS) $(TOP)/final.odb $(TOP)/final.spef \
+	    --outputs $(TOP)/crux_ssr_$$corner.lib \
+	    -- env CORNER=$$corner $(OPENROAD) flow/stages/abstract.tcl || exit 1; \
+	done
+
+sdc-top: finish-top
+	for mode in $(MODES); do \
+	  LEVEL=crux_ssr $(STAGE) $(TOP) sdc_$$mode --time-limit 3600 \
+	    --inputs $(OR_LIB) flow/stages/handoff_sdc.tcl $(TOP_PHYSICAL) $(TILE_VIEWS) $(TOP)/final.odb $(TOP)/final.spef \
+	    --outputs $(TOP)/crux_ssr_$$mode.sdc \
+	    -- env SIGNOFF_MODE=$$mode $(OPENROAD) flow/stages/handoff_sdc.tcl || exit 1; \
+	done
+
 signoff-top: gds-top
 	signoff run signoff/crux_ssr.toml --out $(TOP_SIGNOFF)
 
@@ -188,12 +223,15 @@ OWN_CHECKS := \
   "python3 scripts/ir_sum.py" \
   "python3 scripts/no_slvt.py"
 
-.PHONY: own-checks signoff
+.PHONY: own-checks handoff signoff
 
 own-checks: gds-tile gds-top
 	@failed=0; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; bash -c "$$check" || { echo "FAILED: $$check"; failed=1; }; \
 	done; exit $$failed
 
-signoff: signoff-tile signoff-top
+# Hand-off views of both levels
+handoff: gds-tile gds-top abstract-tile abstract-top sdc-tile sdc-top
+
+signoff: signoff-tile signoff-top handoff
 	$(MAKE) own-checks

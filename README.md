@@ -116,6 +116,9 @@ both levels and the four-state reset check in Icarus.
 | `make model` | the two Murphi models (outside CI, needs the Debian package rumur) |
 | `make place-tile`, `make place-top` | each level through placement |
 | `make gds-tile`, `make gds-top` | each level through its clock tree, routing, fill and GDS |
+| `make abstract-tile`, `make abstract-top` | each level's LEF and its Liberty at the slow, typical and fast corners |
+| `make sdc-tile`, `make sdc-top` | each level's SDC for the func and shift modes, read without the sign-off tools |
+| `make handoff` | every view of both levels that the chip receives (`doc/integration.rst`, section 1) |
 | `make signoff-tile`, `make signoff-top` | the full sign-off run of each level |
 | `make own-checks` | floorplan, gating, scan shift at both levels, four-state reset, flat timing, idle power, IR sum and SLVT checks |
 | `make signoff` | everything above from a clean checkout |
