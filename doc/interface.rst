@@ -252,7 +252,9 @@ First surfel arrives with no commit pending                 It waits at the head
 Each reset is asserted low, asynchronously, and released synchronously
 inside the block. Each must be held low for at least 8 ``reg_clk`` cycles
 (40 ns) with both clocks running, which covers the synchronizers of both
-domains and the reset pipeline to the tiles.
+domains and the reset pipeline to the tiles. The host must hold ``reg_req``
+low through the first reset after power-up, since the register port's
+handshake returns to idle only while ``reg_req`` is low.
 
 A core reset clears all core-domain state: the surfel link, the parameter
 sets and commit bit, the setup pipeline, every tile and its banks, and the
@@ -262,15 +264,24 @@ memories (128 cycles), and ``surfel_ready`` stays 0 until every tile has
 ended it. STATUS bit 0 then reads 1. The first surfel after the reset
 therefore waits for a new commit.
 
-A register-port reset clears the ``reg_clk`` side of the port and, through
-its synchronized copy, the core side of the handshake. Rendering, the
-parameter sets and the commit bit are unchanged.
+A register-port reset leaves rendering, the parameter sets and the commit
+bit unchanged. Its only effects are on the register port, as below.
 
-During either reset ``reg_ack`` is 0 and no register access is carried out.
-A request that is still high when both resets have ended is carried out
-then, even if it had been carried out before the reset. Writes are
-therefore repeated, which changes nothing, and a read returns the value
-after the reset.
+During either reset ``reg_ack`` and ``reg_rdata`` are 0. The port sees a
+reset two ``core_clk`` cycles after its assertion and begins no register
+access from then until the reset ends. An access made in those two cycles
+counts as made before the reset. In a core reset such an access meets
+registers that the reset is clearing, so a write is lost and a read returns
+either the value before the reset or the cleared one. Neither reset clears
+the port's record of the request in progress, so each request is carried
+out exactly once:
+
+* A request carried out before the reset is not carried out again. If
+  ``reg_req`` is still high when both resets have ended, ``reg_ack`` rises
+  again with the read data of that access and falls after ``reg_req``.
+* A request not yet carried out is carried out once after both resets have
+  ended, with the ``reg_write``, ``reg_addr`` and ``reg_wdata`` that the host
+  holds until ``reg_ack``.
 
 6 Throughput
 ============

@@ -49,8 +49,11 @@ Sizing parameter    ``MULTIPLIERS``  6, accepted range 4 to 8
 synchronous reset or none. Only the reset synchronizers have an asynchronous
 clear. Each reset port is asserted asynchronously into a two-flop
 synchronizer of its own domain, and each domain's synchronized reset is also
-synchronized into the other domain, where it clears that side's half of the
-register-port handshake.
+synchronized into the other domain. There it drops the register port's
+outputs (``reg_clk``) or, through one more synchronizer, holds the port's
+accesses off (``core_clk``). The port's handshake registers have no reset
+and return to idle while ``reg_req`` is low, so a request is carried out
+once whatever reset comes while it is pending.
 
 1.2 Number formats
 ------------------

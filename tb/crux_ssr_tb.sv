@@ -29,7 +29,6 @@ module crux_ssr_tb;
   localparam int      ACK_TIMEOUT   = 100;
   localparam int      SYNC_EDGES    = 2;
   localparam int      RESET_EDGES   = 6;
-  localparam int      SETTLED_EDGES = 8;
   localparam int      MAX_POLLS     = 1000;
   localparam int      WATCHDOG      = 40000;
   localparam longint  MAX_CYCLES    = 4000000;
@@ -38,6 +37,16 @@ module crux_ssr_tb;
   localparam int      STEADY_SKIP   = 6;
   localparam int      STEADY_MIN    = 8;
   localparam real     SURFEL_BUDGET = 12.0;
+
+  localparam int      ACK_TO_RESET    = 4;
+  localparam int      LINES_TO_RESET  = 3;
+  localparam int      HOLD_AFTER_ACK  = 40;
+  localparam realtime PRE_ACK_NS      = 10.0;
+  localparam realtime EDGE_OFFSET     = 1.1;
+  localparam int      HANDSHAKE_STEPS = 30;
+  localparam realtime HANDSHAKE_STEP  = 1.2;
+  localparam int      GATE_BANDS      = 5;
+  localparam int      GATE_SETTLE     = 32;
 
   localparam logic [7:0]  OP_END       = 8'h00;
   localparam logic [7:0]  OP_REG_WRITE = 8'h01;
@@ -182,8 +191,6 @@ module crux_ssr_tb;
   int           core_reset_edges;
   int           reg_reset_edges;
   int           reg_quiet_edges;
-  int           req_edges;
-  int           fastest_transfer;
   int           core_reset_count;
   int           reg_reset_count;
   realtime      core_release_time;
@@ -202,6 +209,14 @@ module crux_ssr_tb;
   logic [31:0]  staged_shadow [STAGED_REGS];
   logic [31:0]  set_at_commit [STAGED_REGS];
   bit           commit_since_reset;
+  bit           open_write;
+  logic [7:0]   open_addr;
+  logic [31:0]  open_data;
+
+  // held requests
+  bit           held_ack_seen;
+  bit           held_pulse_done;
+  bit           held_gave_up;
 
   // reset sweep
   int           sweep_offsets;
@@ -452,6 +467,7 @@ module crux_ssr_tb;
   always @(negedge core_rst_n) begin
     core_reset_count++;
     commit_since_reset = 0;
+    open_write         = 0;
     sweep_watch        = 0;
     ready_seen         = 0;
     foreach (staged_shadow[i]) staged_shadow[i] = '0;
@@ -669,8 +685,6 @@ module crux_ssr_tb;
       reg_quiet_edges++;
     end
     if (reg_reset_edges >= 2) reg_armed = 1;
-    if (reg_req) req_edges++;
-    else         req_edges = 0;
 
     if (reg_armed && !run_done) begin
       if (reg_reset_edges >= 2 && reg_ack)
@@ -678,14 +692,12 @@ module crux_ssr_tb;
       if (reg_ack && !ack_prev && !reg_req)
         fail("reg_ack rose while reg_req was low");
 
-      // Both resets end through two-flop synchronizers, so no transfer can
-      // end sooner after a reset than those edges and the quickest transfer.
-      if (reg_ack && !ack_prev && reg_quiet_edges - req_edges >= SETTLED_EDGES &&
-          (fastest_transfer == 0 || req_edges < fastest_transfer))
-        fastest_transfer = req_edges;
-      if (reg_ack && !ack_prev && fastest_transfer > 0 && reg_quiet_edges < fastest_transfer + SYNC_EDGES)
-        fail($sformatf("reg_ack rose %0d reg_clk edges after the last reset ended, sooner than %0d synchronizer edges and a %0d-edge transfer allow",
-                       reg_quiet_edges, SYNC_EDGES, fastest_transfer));
+      // Both resets end through two-flop synchronizers. A request carried
+      // out before the reset may see reg_ack return as soon as they let go,
+      // but never sooner.
+      if (reg_ack && !ack_prev && reg_quiet_edges <= SYNC_EDGES)
+        fail($sformatf("reg_ack rose %0d reg_clk edges after the last reset ended, before its %0d-edge synchronizer let go",
+                       reg_quiet_edges, SYNC_EDGES));
       if (!reg_ack && ack_prev && reg_req && reg_quiet_edges > 3)
         fail("reg_ack fell while reg_req was still high");
       if (!reg_ack && reg_rdata !== 32'h0)
@@ -710,8 +722,9 @@ module crux_ssr_tb;
   endtask
 
   // Four-phase transfer. A transfer that a core reset overtook before its
-  // acknowledge is reported through after_core_reset: it was carried out
-  // again once the reset ended.
+  // acknowledge is reported through after_core_reset. It was carried out
+  // once, before the reset or after it, so a write of that kind is left open
+  // until a read shows which.
   task automatic reg_access(input  bit          write,
                             input  logic [7:0]  addr,
                             input  logic [31:0] wdata,
@@ -748,7 +761,15 @@ module crux_ssr_tb;
     last_ack_time    = $realtime;
     ack_in_reset     = in_reset();
     after_core_reset = (core_reset_count != core_resets_at_req) && !ack_in_reset;
-    if (write && reg_ack && !ack_in_reset) shadow_write(addr, wdata);
+    if (write && reg_ack && !ack_in_reset) begin
+      if (after_core_reset) begin
+        open_write = 1;
+        open_addr  = addr;
+        open_data  = wdata;
+      end else begin
+        shadow_write(addr, wdata);
+      end
+    end
 
     // release, with the request fields no longer held
     @(negedge reg_clk);
@@ -837,8 +858,9 @@ module crux_ssr_tb;
     bit          crossed;
     reg_access(0, addr, 0, seen, crossed);
     if (crossed) begin
-      if (known_after_reset(addr, after) && seen !== after)
-        fail($sformatf("command %0d: read %h from %h across a core reset, expected %h", pc, seen, addr, after));
+      if (seen !== want && known_after_reset(addr, after) && seen !== after)
+        fail($sformatf("command %0d: read %h from %h across a core reset, expected %h from before it or %h after it",
+                       pc, seen, addr, want, after));
     end else if (seen !== want) begin
       fail($sformatf("command %0d: read %h from %h, expected %h", pc, seen, addr, want));
     end
@@ -928,8 +950,14 @@ module crux_ssr_tb;
                      bands_since_reset, bands_before_case + case_bands));
   endtask
 
+  function automatic logic [31:0] value_written(logic [7:0] addr, logic [31:0] data, logic [31:0] cleared);
+    if (addr <= ADDR_BAND)   return data & reg_mask(addr);
+    if (addr == ADDR_COMMIT) return cleared | 32'(data[0]);
+    return cleared;
+  endfunction
+
   // Registers after a core reset: the staged set is cleared except where a
-  // request that outlived the reset was carried out again.
+  // write that outlived the reset was held off until it ended.
   task automatic after_core_reset_checks(string what);
     logic [31:0] value;
     logic [31:0] want;
@@ -938,9 +966,14 @@ module crux_ssr_tb;
       reg_rd(8'(a), value);
       if (8'(a) == ADDR_STATUS)
         check_status(value, last_req_time, last_ack_time, what);
-      else if (known_after_reset(8'(a), want) && value !== want)
-        fail($sformatf("%s: read %h from %h, expected %h", what, value, 8'(a), want));
+      else if (known_after_reset(8'(a), want)) begin
+        if (open_write && 8'(a) == open_addr && value === value_written(open_addr, open_data, want))
+          shadow_write(open_addr, open_data);
+        else if (value !== want)
+          fail($sformatf("%s: read %h from %h, expected %h", what, value, 8'(a), want));
+      end
     end
+    open_write = 0;
     for (int a = 0; a < STAGED_REGS; a++)
       if (staged_shadow[a] != 0) reg_wr(8'(a), 32'h0);
   endtask
@@ -971,6 +1004,155 @@ module crux_ssr_tb;
     reg_req   = 1'b1;
     repeat (3) @(negedge reg_clk);
     reg_req   = 1'b0;
+  endtask
+
+  task automatic wait_ready();
+    int n;
+    n = 0;
+    core_cycles(2);
+    while (!surfel_ready && n < SWEEP_LIMIT && !run_done) begin
+      @(posedge core_clk);
+      n++;
+    end
+  endtask
+
+  // Core reset with no request open, used to drop bands queued by a check
+  task automatic core_reset_pulse();
+    kick();
+    @(negedge reg_clk);
+    wait_until(clear_of_edges($realtime + EDGE_OFFSET));
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  // Band of skipped surfels, the last one closing it
+  task automatic push_empty_band(int surfels);
+    for (int i = 0; i < surfels; i++) begin
+      push_beat({1'b1, 127'd0}, -1);
+      push_beat({2'b00, 1'(i == surfels - 1), 1'b1, 124'd0}, -1);
+    end
+    exp_band_q.push_back(-1);
+  endtask
+
+  // The band at the gate must take the host's next commit. Had it passed
+  // the gate on a stale commit, this one would stay set.
+  task automatic commit_taken(string what);
+    logic [31:0] value;
+    wait_beats_taken(SWEEP_LIMIT);
+    core_cycles(GATE_SETTLE);
+    reg_wr(ADDR_COMMIT, 32'h1);
+    reg_rd(ADDR_COMMIT, value);
+    if (value !== 32'h0)
+      fail($sformatf("%s: COMMIT reads %h after a commit with a band at the gate, so the band had passed without one",
+                     what, value));
+  endtask
+
+  // Transfer held across a reset pulse on core_rst_n, reg_rst_n or both.
+  // The pulse starts delay ns after reg_req rises, or after reg_ack is first
+  // seen when from_ack is set. reg_req stays high until reg_ack has returned
+  // after the pulse, and for at least hold reg_clk edges after the first
+  // reg_ack. With switch set the lines change to a write of switch_data to
+  // switch_addr once reg_ack is seen. The read data at the first reg_ack and
+  // at its return are passed back.
+  task automatic held_request(input  bit          write,
+                              input  logic [7:0]  addr,
+                              input  logic [31:0] wdata,
+                              input  bit          core,
+                              input  bit          port,
+                              input  bit          from_ack,
+                              input  realtime     delay,
+                              input  int          hold,
+                              input  bit          switch,
+                              input  logic [7:0]  switch_addr,
+                              input  logic [31:0] switch_data,
+                              output logic [31:0] rdata_first,
+                              output logic [31:0] rdata_last);
+    realtime t_req;
+    bit      ack_back;
+    int      edges;
+    int      ack_edge;
+
+    kick();
+    @(negedge reg_clk);
+    reg_write       = write;
+    reg_addr        = addr;
+    reg_wdata       = write ? wdata : rand32(RNG_MAIN);
+    host_read       = !write;
+    reg_req         = 1'b1;
+    t_req           = $realtime;
+    last_req_time   = t_req;
+    ack_back        = 0;
+    edges           = 0;
+    ack_edge        = 0;
+    rdata_first     = 'x;
+    rdata_last      = 'x;
+    held_ack_seen   = 0;
+    held_pulse_done = 0;
+    held_gave_up    = 0;
+
+    fork
+      // reset pulse
+      begin
+        if (from_ack) begin
+          wait (held_ack_seen || held_gave_up);
+          wait_until(clear_of_edges($realtime + delay));
+        end else begin
+          wait_until(clear_of_edges(t_req + delay));
+        end
+        if (core) core_rst_n = 1'b0;
+        if (port) reg_rst_n  = 1'b0;
+        #(RESET_NS);
+        core_rst_n      = 1'b1;
+        reg_rst_n       = 1'b1;
+        held_pulse_done = 1;
+      end
+
+      // host
+      while (!ack_back || edges < ack_edge + hold) begin
+        @(posedge reg_clk);
+        edges++;
+        if (in_reset() && (reg_ack || reg_rdata !== 32'h0))
+          fail($sformatf("reg_ack %b, reg_rdata %h at a reg_clk edge inside a reset", reg_ack, reg_rdata));
+        if (reg_ack && !held_ack_seen) begin
+          held_ack_seen = 1;
+          ack_edge      = edges;
+          rdata_first   = reg_rdata;
+          if (switch) begin
+            @(negedge reg_clk);
+            reg_write = 1'b1;
+            reg_addr  = switch_addr;
+            reg_wdata = switch_data;
+          end
+        end
+        if (reg_ack && held_pulse_done && !ack_back) begin
+          ack_back      = 1;
+          rdata_last    = reg_rdata;
+          last_ack_time = $realtime;
+        end
+        if (edges > hold + 2 * ACK_TIMEOUT) begin
+          fail($sformatf("no reg_ack after a reset for a %s of %h held high across it", write ? "write" : "read",
+                         addr));
+          held_gave_up = 1;
+          break;
+        end
+      end
+    join
+
+    // release
+    @(negedge reg_clk);
+    reg_req   = 1'b0;
+    reg_write = 1'(rand32(RNG_MAIN));
+    reg_addr  = 8'(rand32(RNG_MAIN));
+    reg_wdata = rand32(RNG_MAIN);
+    edges     = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (reg_ack && edges <= ACK_TIMEOUT);
+    if (reg_ack) fail($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell", ACK_TIMEOUT));
+    host_read = 0;
   endtask
 
   // ===========================================================================
@@ -1176,6 +1358,7 @@ module crux_ssr_tb;
     after_core_reset_checks("registers after core reset");
     run_case_to_end();
     final_checks();
+    commit_across_core_reset();
   endtask
 
   task automatic run_both_resets();
@@ -1209,6 +1392,7 @@ module crux_ssr_tb;
     after_core_reset_checks("registers after both resets");
     run_case_to_end();
     final_checks();
+    requests_across_both_resets();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1328,6 +1512,130 @@ module crux_ssr_tb;
     reg_check(ADDR_ROT00, 32'h0000_2468, "write right after reg reset");
 
     final_checks();
+    lines_changed_after_ack();
+    commit_across_reg_reset();
+    handshake_reset_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Requests held across resets
+  // ---------------------------------------------------------------------------
+
+  // An ID read whose lines turn into a ROT00 write after reg_ack, then a
+  // reg reset. Only the read may be carried out.
+  task automatic lines_changed_after_ack();
+    logic [31:0] first;
+    logic [31:0] last;
+    reg_wr(ADDR_ROT00, 32'h0000_4000);
+    held_request(0, ADDR_ID, 0, 0, 1, 1, (real'(LINES_TO_RESET) + 0.5) * REG_PERIOD + EDGE_OFFSET, 0,
+                 1, ADDR_ROT00, 32'h0000_1234, first, last);
+    if (first !== ID_VALUE) fail($sformatf("ID read with lines changed after reg_ack: %h", first));
+    if (last !== ID_VALUE)
+      fail($sformatf("ID read with lines changed after reg_ack: %h with reg_ack after the reg reset", last));
+    reg_check(ADDR_ROT00, 32'h0000_4000, "ROT00 after a write on the lines of an acknowledged read");
+  endtask
+
+  // COMMIT held across a reg reset after its band has taken the set
+  task automatic commit_across_reg_reset();
+    logic [31:0] first;
+    logic [31:0] last;
+
+    // first band takes its own commit
+    reg_wr(ADDR_ROT00, 32'h0000_4000);
+    reg_wr(ADDR_BAND, 32'h0020_0040);
+    reg_wr(ADDR_COMMIT, 32'h1);
+    push_empty_band(2);
+    wait_commit();
+
+    // next band waits at the gate for the held commit
+    reg_wr(ADDR_ROT00, 32'h0000_C000);
+    reg_wr(ADDR_BAND, 32'h0040_0080);
+    push_empty_band(2);
+    wait_beats_taken(SWEEP_LIMIT);
+    core_cycles(GATE_SETTLE);
+    held_request(1, ADDR_COMMIT, 32'h1, 0, 1, 1, real'(ACK_TO_RESET) * REG_PERIOD + EDGE_OFFSET, HOLD_AFTER_ACK,
+                 0, 0, 0, first, last);
+    shadow_write(ADDR_COMMIT, 32'h1);
+    reg_check(ADDR_COMMIT, 32'h0, "COMMIT after its band, written once across a reg reset");
+    push_empty_band(1);
+    commit_taken("band after a COMMIT held across a reg reset");
+  endtask
+
+  // A reg reset placed along the whole transfer of a COMMIT write and of a
+  // ROT00 write, both held until after it. Each COMMIT goes to a band at the
+  // gate, so a second commit would stay set. Core resets drop the queued
+  // bands before the tile queues fill. The next band is pushed before the
+  // ROT00 write, which gives it time to reach the gate.
+  task automatic handshake_reset_sweep();
+    realtime     delay;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] last;
+
+    for (int step = 0; step < HANDSHAKE_STEPS && !run_done; step++) begin
+      delay = real'(step) * HANDSHAKE_STEP;
+      if (step % GATE_BANDS == 0) begin
+        note($sformatf("handshake sweep from %0.1f ns", delay));
+        core_reset_pulse();
+        push_empty_band(1);
+        wait_beats_taken(SWEEP_LIMIT);
+        core_cycles(GATE_SETTLE);
+      end
+
+      wait_beats_taken(SWEEP_LIMIT);
+      held_request(1, ADDR_COMMIT, 32'h1, 0, 1, 0, delay, 0, 0, 0, 0, first, last);
+      shadow_write(ADDR_COMMIT, 32'h1);
+      reg_check(ADDR_COMMIT, 32'h0, $sformatf("COMMIT with a reg reset %0.1f ns into its write", delay));
+      if ((step + 1) % GATE_BANDS != 0) push_empty_band(1);
+
+      data = (staged_shadow[ADDR_ROT00[4:0]] == 32'h0000_4000) ? 32'h0000_C000 : 32'h0000_4000;
+      held_request(1, ADDR_ROT00, data, 0, 1, 0, delay, 0, 0, 0, 0, first, last);
+      shadow_write(ADDR_ROT00, data);
+      reg_check(ADDR_ROT00, data, $sformatf("ROT00 with a reg reset %0.1f ns into its write", delay));
+    end
+    core_reset_pulse();
+  endtask
+
+  // COMMIT held across a core reset, first after reg_ack and then between
+  // the access and reg_ack. The core reset clears the commit, and a second
+  // commit would leave it set.
+  task automatic commit_across_core_reset();
+    logic [31:0] first;
+    logic [31:0] last;
+
+    reg_wr(ADDR_ROT00, 32'h0000_4000);
+    reg_wr(ADDR_BAND, 32'h0020_0040);
+    held_request(1, ADDR_COMMIT, 32'h1, 1, 0, 1, real'(ACK_TO_RESET) * REG_PERIOD + EDGE_OFFSET, 0,
+                 0, 0, 0, first, last);
+    wait_ready();
+    reg_check(ADDR_COMMIT, 32'h0, "COMMIT after a core reset, written before it");
+    push_empty_band(1);
+    commit_taken("first band after a core reset under a held COMMIT");
+
+    // This reset also drops the band above
+    held_request(1, ADDR_COMMIT, 32'h1, 1, 0, 0, PRE_ACK_NS, 0, 0, 0, 0, first, last);
+    wait_ready();
+    reg_check(ADDR_COMMIT, 32'h0, "COMMIT after a core reset between its access and reg_ack");
+  endtask
+
+  // Both resets under a held read and two held COMMIT writes, each carried
+  // out before the resets.
+  task automatic requests_across_both_resets();
+    logic [31:0] first;
+    logic [31:0] last;
+
+    reg_wr(ADDR_ROT00, 32'h0000_4000);
+    held_request(0, ADDR_ROT00, 0, 1, 1, 1, real'(ACK_TO_RESET) * REG_PERIOD + EDGE_OFFSET, 0, 0, 0, 0,
+                 first, last);
+    if (first !== 32'h0000_4000 || last !== 32'h0000_4000)
+      fail($sformatf("ROT00 read held across both resets: %h, then %h after them, expected 00004000", first, last));
+    reg_check(ADDR_ROT00, 32'h0, "ROT00 after both resets");
+
+    held_request(1, ADDR_COMMIT, 32'h1, 1, 1, 1, real'(ACK_TO_RESET) * REG_PERIOD + EDGE_OFFSET, 0, 0, 0, 0,
+                 first, last);
+    reg_check(ADDR_COMMIT, 32'h0, "COMMIT after both resets, written before reg_ack");
+    held_request(1, ADDR_COMMIT, 32'h1, 1, 1, 0, PRE_ACK_NS, 0, 0, 0, 0, first, last);
+    reg_check(ADDR_COMMIT, 32'h0, "COMMIT after both resets between its access and reg_ack");
   endtask
 
   // ===========================================================================
@@ -1383,8 +1691,6 @@ module crux_ssr_tb;
     core_reset_edges  = 0;
     reg_reset_edges   = 0;
     reg_quiet_edges   = 0;
-    req_edges         = 0;
-    fastest_transfer  = 0;
     core_reset_count  = 0;
     reg_reset_count   = 0;
     core_release_time = 0.0;
@@ -1399,6 +1705,12 @@ module crux_ssr_tb;
     last_req_time     = 0.0;
     last_ack_time     = 0.0;
     commit_since_reset = 0;
+    open_write        = 0;
+    open_addr         = '0;
+    open_data         = '0;
+    held_ack_seen     = 0;
+    held_pulse_done   = 0;
+    held_gave_up      = 0;
     pulses_done       = 0;
     sweep_next        = 0;
     sweep_total       = 0;

@@ -143,8 +143,9 @@ module crux_ssr #(
     .sync_rst_n  (reg_rst_sync_n)
   );
 
-  // Each synchronized reset also enters the other domain, asserting at once
-  // there so that the register port drops before either clock edge.
+  // Each synchronized reset also enters the other domain. There it drops the
+  // register port's outputs at once (reg_clk) or holds its accesses off
+  // through the port's own synchronizer (core_clk).
   reset_sync u_reg_rst_core_sync (
     .clk         (core_clk),
     .async_rst_n (reg_rst_sync_n),

@@ -26,6 +26,7 @@ module reg_port (
   logic        request_q;
   logic        ack_q;
   logic        start;
+  logic        finish;
   logic        write_q;
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
@@ -33,8 +34,14 @@ module reg_port (
   logic        done_sync;
 
   logic        request_sync;
+  logic        run_sync;
   logic        done_q;
   logic [31:0] core_rdata_q;
+
+  // The handshake registers of both sides have no reset. Each returns to
+  // idle while reg_req is low, so a request keeps its record through either
+  // reset: an access made before a reset is not made again, and one held
+  // off by a reset is made once after it.
 
   // -------------------------------------------------------------------------
   // Register clock side
@@ -42,27 +49,17 @@ module reg_port (
 
   // A new request starts only after the core side has dropped its done of
   // the previous one, so every access is carried out exactly once.
-  assign start = reg_req & ~request_q & ~ack_q & ~done_sync;
+  assign start  = reg_req & ~request_q & ~ack_q & ~done_sync;
+  assign finish = request_q & done_sync;
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
-      request_q <= 1'b0;
-      ack_q     <= 1'b0;
-      rdata_q   <= 32'd0;
+    request_q <= reg_req & (start | (request_q & ~done_sync));
+    ack_q     <= reg_req & (ack_q | finish);
+    if (!reg_req) begin
+      rdata_q <= 32'd0;
     end
-    else begin
-      if (start) begin
-        request_q <= 1'b1;
-      end
-      else if (request_q && done_sync) begin
-        request_q <= 1'b0;
-        ack_q     <= 1'b1;
-        rdata_q   <= core_rdata_q;
-      end
-      else if (ack_q && !reg_req) begin
-        ack_q   <= 1'b0;
-        rdata_q <= 32'd0;
-      end
+    else if (finish) begin
+      rdata_q <= core_rdata_q;
     end
   end
 
@@ -81,7 +78,8 @@ module reg_port (
     .sync_out (done_sync)
   );
 
-  // Both outputs drop with either synchronized reset, not one edge later
+  // Both outputs drop at once with either synchronized reset, and return
+  // after it while the request is still high.
   assign reg_ack   = ack_q & reg_rst_n;
   assign reg_rdata = rdata_q & {32{reg_rst_n}};
 
@@ -95,18 +93,22 @@ module reg_port (
     .sync_out (request_sync)
   );
 
-  assign access       = request_sync & ~done_q & core_rst_n;
+  // Either reset holds accesses off through a synchronizer of its own, so
+  // that access, the write strobe of registers that the register-port reset
+  // does not clear, changes only at core_clk edges.
+  sync_bit u_run_sync (
+    .clk      (core_clk),
+    .async_in (core_rst_n),
+    .sync_out (run_sync)
+  );
+
+  assign access       = request_sync & ~done_q & run_sync;
   assign access_write = write_q;
   assign access_addr  = addr_q;
   assign access_wdata = wdata_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      done_q <= 1'b0;
-    end
-    else begin
-      done_q <= request_sync;
-    end
+    done_q <= request_sync & (done_q | access);
   end
 
   always_ff @(posedge core_clk) begin
@@ -120,5 +122,12 @@ module reg_port (
   // -------------------------------------------------------------------------
 
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) !request_q || reg_req);
+
+  // access changes only at rising core_clk edges, never with a reset
+  assert property (@(posedge access) !core_clk);
+  assert property (@(negedge access) !core_clk);
+
+  always @(posedge access) assert (core_clk);
+  always @(negedge access) assert (core_clk);
 
 endmodule
