@@ -56,6 +56,9 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 27    crux_ssr    ECO          --        --        --         --         --        40    --           ``crux_ssr_backend_10.rst``
 28    crux_ssr    ECO          -2.1      -2.1      -0.7       --         71,411    0     10,794       ``crux_ssr_backend_11.rst``
 28    crux_ssr    sign-off     +7.4      0         +5.0       0          71,411    0     10,609       ``crux_ssr_backend_11.rst``
+29    crux_tile   sign-off     +24.6     0         +3.7       0          56,580    0     7,571        ``crux_ssr_backend_12.rst``
+29    crux_ssr    clock tree   +0.5      0         +5.4       --         69,745    --    10,606       ``crux_ssr_backend_12.rst``
+29    crux_ssr    glob. route  -26.7     -47.8     +11.9      0          72,281    --    10,868       ``crux_ssr_backend_12.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -137,6 +140,11 @@ commit 28e3689: one buffer moved, two repeaters, no repair), with the
 finish, GDS and a full recorded sign-off. Its ECO row is the flow's own on
 the round's extraction, which reads the SDC after placement estimates as
 in run 26; its sign-off row is the full recorded run.
+
+Run 29 rebuilt the partition from run 24's sources, with the same layout
+and sign-off figures, and the top from commit 218840b (register port
+carried out once across resets, new supply grid, slew limit on the
+partitions' pins, LVT balancing cells). Its top rows are the flow's own.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.

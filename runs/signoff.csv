@@ -14,7 +14,7 @@ crux_ssr,setup_slack_ns,0.007399
 crux_ssr,synth_cells,54703
 crux_ssr,timed_endpoints,64050
 crux_ssr,wire_length_um,986049
-crux_tile,bench_cycles,17408
+crux_tile,bench_cycles,17399
 crux_tile,bench_surfel_cycles,12
 crux_tile,cell_area_um2,7570.68
 crux_tile,core_area_um2,20176.4
@@ -23,7 +23,7 @@ crux_tile,excepted_endpoints,0
 crux_tile,exceptions,1
 crux_tile,hold_slack_ns,0.003723
 crux_tile,period_ns,1.176
-crux_tile,power_mw,42.7014
+crux_tile,power_mw,42.7101
 crux_tile,setup_slack_ns,0.024628
 crux_tile,synth_cells,50464
 crux_tile,timed_endpoints,27274

@@ -1,0 +1,116 @@
+crux_ssr backend 12: run 29, both levels rebuilt for the register-port change
+=============================================================================
+
+Run 29 builds both levels from a clean build folder: the partition from
+the same sources as run 24, and the top from commit 218840b, whose
+register port carries each request out once across either reset
+(``rtl/top/reg_port.sv``). The top also has a new supply grid, a slew
+limit on the partitions' pins and LVT cells in its latency balancing
+(commit 294fe08). The hand-off targets of commit a47cdf7 ran on the
+partition.
+
+Partition
+---------
+
+``make abstract-tile gds-tile`` rebuilt the partition on 8 threads:
+synthesis 160 s, placement 581 s, clock tree 162 s, global route 757 s,
+detailed route 2,771 s (run 24: 4,860 s on a slower host), finish 135 s,
+each view 40 to 54 s. The recorded sign-off (``signoff run
+signoff/crux_tile.toml -j 4 --record``) ended::
+
+    SIGNOFF PASS crux_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: bench_cycles=17399 ... cell_area_um2=7570.7 wire_length_um=3.359e+05 power_mw=42.71 ... setup_slack_ns=0.024628 hold_slack_ns=0.003723
+
+The layout's figures are run 24's to the last digit. The bench figures
+(17,399 cycles and 42.71 mW, against 17,408 and 42.70) come from a bench
+that was being extended while the run went on, so the partition's
+sign-off is to be run again on the committed bench.
+
+``make sdc-tile`` wrote ``crux_tile_func.sdc`` and ``crux_tile_shift.sdc``
+(101 s and 89 s).
+
+Top supply grid
+---------------
+
+The drop analysis of sign-off hands each partition's power to OpenROAD's
+analyzer as the instance's own. The analyzer's current file for the old
+grid on run 29's floorplan shows where that current enters: at the partition's centre
+line, on each of its M6 supply bars, from which it climbs the nearest M7
+strap and then runs along M8 to the nearest bump column::
+
+    M6,536.9760,267.5640,M6,537.7480,267.5640,3.499e-03
+    M8,537.9820,259.0480,M8,550.3390,259.2070,3.275e-03
+    M9,551.0800,266.0000,M9,551.0800,267.0710,4.236e-03
+
+So the figure follows each centre line's distance from a bump column of
+its net: ``u_tile_6``'s centre lies 0.6 um from a VDD column and reads
+10.4 mV, ``u_tile_4``'s lies 14.1 um away and reads 17.5 mV. The grids
+below were compared with that analysis, run in a session of its own on the
+top's ``pdn.odb`` with each partition at its sign-off power (42.7 mW), the
+kit's sheet resistances that sign-off uses and the bump points of
+``signoff/crux_ssr.toml``. On run 28's grid it gives 2.50% on VDD, as
+sign-off did. The top's own cells were left out (2.7% of the power).
+
+==========================================================  ==========  ==========
+Grid                                                        VDD         VSS
+==========================================================  ==========  ==========
+Runs 22 to 28: M8 1.6 um every 10 um, M9 1.6 um             2.50%       --
+M9 2.0 um                                                   2.42%       --
+M8 2.0 um every 10 um                                       2.23%       --
+An M7 pair over each partition edge as well                 2.50%       --
+M8 2.0 um every 6 um                                        1.73%       1.71%
+M8 2.0 um every 6 um, M9 2.0 um (run 29)                    1.57%       1.62%
+==========================================================  ==========  ==========
+
+2.0 um is the widest M8 (its LEF's maximum) and M9 (the deck's maximum
+width rule) that the kit allows, and 1.0 um is M8's
+spacing at that width. The M9 centres and with them the bump points are
+unchanged. The same analysis on run 29's own ``pdn.odb`` reads 1.57% and
+1.62% (11.0 mV at ``u_tile_4`` and 11.3 mV at ``u_tile_6``). These are
+estimates until sign-off's ir check runs on the finished layout.
+
+Top stages
+----------
+
+.. image:: crux_ssr_29_place.png
+
+The placed top under its new grid: M7 pairs every 17.892 um, M9 under
+the bump columns every 20 um and M8 every 6 um (the dense horizontal
+band).
+
+``make groute-top``, then ``make route-top`` (12 threads). The slew limit
+that the SDC now sets on the design binds the partitions' pins, so
+placement's repair buffered the broadcast nets: at placement, with
+placement estimates, none of the 2,368 partition input pins is over
+320 ps apart from the 16 ``scan_en`` and ``test_mode`` pins, whose nets
+are held by case analysis until the clock-tree stage repairs them (run
+28's routed layout had 523 pins over 320 ps, up to 1,035 ps).
+
+===========  ======  ========  ========  =========  ========  =========
+Stage        Time    Cells     WNS (ps)  TNS (ps)   Hold      Overflow
+===========  ======  ========  ========  =========  ========  =========
+floorplan    15 s    61,288    +246.0    0          --        --
+grid         317 s   61,288    --        --         --        --
+placement    990 s   63,180    +2.4      0          --        --
+clock tree   452 s   69,745    +0.5      0          +5.4 ps   --
+glob. route  2304 s  72,281    -26.7     -47.8      +11.9 ps  0
+===========  ======  ========  ========  =========  ========  =========
+
+The clock tree's balancing put 116 LVT delay cells ahead of 101 clock
+gates and 703 on 137 leaf nets, to a target of 920.8 ps at SS; the
+latency is 842.4 ps at SS and 504.0 ps at FF. The partitions' pins arrive
+at 268.2 to 482.3 ps, behind their hub gates and 2 to 6 repeaters.
+
+Global route left no overflow (9.5% of the resources used, none of M7).
+Its worst setup endpoint is the output ``scan_out[2]``, whose budget the
+flow's report takes from another reference register than sign-off's
+(``README.md``, known weaknesses); 31 pins are over the slew limit, up to
+515.1 ps at ``u_tile_4/scan_in[0]`` and 453.6 ps at
+``u_drain_seq.pop_q``, which the ECO's repair is there to mend.
+
+Not run
+-------
+
+The top's ECO rounds, finish, GDS, sign-off, own checks and hand-off
+views have not run on run 29. Flat timing and skew through the hierarchy
+are therefore not known for it.

@@ -12,25 +12,33 @@ ASAP7 with RVT and LVT cells only.
 
 ![crux_ssr routed](runs/crux_ssr_route.png)
 
-**The design is not signed off.** Both levels are implemented at 1.176 ns
-on ASAP7 RVT and LVT cells. The partition `crux_tile` passes sign-off
-(run 24, SIGNOFF PASS with setup +24.6 ps and hold +3.7 ps, recorded in
-`runs/signoff.csv`). The top is run 24's routed database, built on that
-partition with the partitions' clock gates at a hub beside the clock port,
-finished after three ECO rounds whose routes hold every other wire fixed,
-the third a targeted one (run 28, `runs/crux_ssr_backend_11.rst`).
-Sign-off on it (recorded, SIGNOFF OPEN, 28 passed) passes slack in
-both modes at every corner, slew, capacitance and fanout, clocks, DRC,
-LVS, equivalence, the rtl proof, crossings, the bench, gate-level
-simulation and power. It is open on supply drop alone (2.50% on VDD and
-2.41% on VSS against its 1.7% share). Flat timing through both levels
-passes setup and hold (+10.9 ps and +3.7 ps at worst), but skew through
-the hierarchy is 128.2 ps at SS and 133.8 ps at FF against 100, and the
-IR sum 2.76% against 2.5%. The skew needs a new top clock tree and the
-drop a new top grid, so both wait for a rebuild of the top. Idle power,
-gating, scan shift, the four-state reset, the floorplan rules and the
-SLVT check pass. Every open item is listed in
-`signoff/pending`, and the runs are recorded in `runs/`.
+**The design is not signed off, and the top of the current RTL has no
+sign-off yet.** Both levels are implemented at 1.176 ns on ASAP7 RVT and
+LVT cells. The partition `crux_tile` passes sign-off (run 29, SIGNOFF PASS
+with setup +24.6 ps and hold +3.7 ps, the same layout as run 24, recorded
+in `runs/signoff.csv`). The register port was changed at commit 218840b so
+that each request is carried out exactly once whatever reset comes while
+it is pending (`doc/interface.rst`, section 5), and the top is being laid
+out again for it (run 29, `runs/crux_ssr_backend_12.rst`), with denser M8
+and M9 supply straps, the cells' slew limit set on the partitions' pins
+and LVT cells in its clock balancing. Run 29's top is placed, has its
+clock tree and is globally routed with no overflow. Its detailed route,
+ECO rounds, finish, sign-off, own checks and hand-off views (`make
+abstract-top sdc-top`, so far run only on a stand-in built from a placed
+top) have not run to an end, so no figure of the current top's layout
+below comes from sign-off. A probe of
+the drop analysis on run 29's grid reads 1.57% on VDD and 1.62% on VSS
+against the top's 1.7% (an estimate, see the record).
+
+The last top with a sign-off is run 28, the layout of the previous
+register port (RTL and flow of commit 36bf23e). Sign-off on it was
+SIGNOFF OPEN with 28 passed and only the supply drop open (2.50% on VDD
+and 2.41% on VSS against 1.7%). Flat timing through both levels passed
+setup and hold, but skew through the hierarchy was 128.2 ps at SS and
+133.8 ps at FF against 100, and the IR sum 2.76% against 2.5%. The rows
+marked "run 28" in the table describe that layout, not the current RTL.
+Every open item is listed in `signoff/pending`, and the runs are recorded
+in `runs/`.
 
 ## Targets and results
 
@@ -42,15 +50,16 @@ Run 24's partition was built from commit 83b4179 and its top from commit
 484b72f, its first ECO with the stages of commit 2959d9f; run 25 is that
 top with the ECO stages of commit 5192137, run 26 adds the second ECO
 round of commit 87d693f, and run 28 the targeted third round of commit
-28e3689.
+28e3689. Run 29 rebuilt the partition from run 24's sources and the top
+from commit 218840b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup and hold, SS/FF, 5% OCV | 0 or more | setup +24.6 ps at SS; hold +3.7 ps at FF, +4.6 ps at SS | run 24 |
-| Partition clock-pin slew at TT | 60 ps | 29.2 ps | run 24 |
-| Partition static drop | 0.8% (share of 2.5%) | 0.26% | run 24 |
-| Partition DRC, LVS, equivalence | clean | clean | run 24 |
-| Partition rtl proof | pass | pass | run 24 |
+| Partition setup and hold, SS/FF, 5% OCV | 0 or more | setup +24.6 ps at SS; hold +3.7 ps at FF, +4.6 ps at SS | runs 24, 29 |
+| Partition clock-pin slew at TT | 60 ps | 29.2 ps | runs 24, 29 |
+| Partition static drop | 0.8% (share of 2.5%) | 0.26% | runs 24, 29 |
+| Partition DRC, LVS, equivalence | clean | clean | runs 24, 29 |
+| Partition rtl proof | pass | pass | runs 24, 29 |
 | Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | run 24, `scripts/idle_power.py` |
 | Flops behind clock gates, partition | 90% | 95.6% | run 24, `scripts/gating_ratio.py` |
 | Flops behind clock gates, whole design | 90% | 99.6% | run 24, `scripts/gating_ratio.py` |
@@ -58,21 +67,21 @@ round of commit 87d693f, and run 28 the targeted third round of commit
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
-| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | pass; setup +7.4 ps at SS; hold +5.0 ps at SS, +11.2 ps at TT, +5.2 ps at FF | run 28 |
-| Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 28 |
-| Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 28, `scripts/ir_sum.py` |
-| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 28 |
-| Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | pass (run 24 without ECO: 61.0 ps and 69.6 ps) | run 28 |
-| Top max slew | 320 ps | pass (run 26: 12 clock-gate SE pins over, 358.1 ps at FF) | run 28 |
-| Top global route | no overflow | 0 | run 24 |
+| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | pass; setup +7.4 ps at SS; hold +5.0 ps at SS, +11.2 ps at TT, +5.2 ps at FF | run 28 (previous RTL) |
+| Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 28 (previous RTL) |
+| Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 28 (previous RTL), `scripts/ir_sum.py` |
+| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 28 (previous RTL) |
+| Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | pass (run 24 without ECO: 61.0 ps and 69.6 ps) | run 28 (previous RTL) |
+| Top max slew | 320 ps | pass (run 26: 12 clock-gate SE pins over, 358.1 ps at FF) | run 28 (previous RTL) |
+| Top global route | no overflow | 0 | runs 24, 29 |
 | Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO routes 0 (11,665, 4,819 and 329 after their first passes) | runs 24 to 28 |
-| Skew through the hierarchy | 100 ps | 128.2 ps at SS, 133.8 ps at FF (open) | run 28, `scripts/flat_timing.py` |
-| Flat setup and hold, both levels | 0 or more | setup +10.9 ps (func SS; run 26: -141.5 ps); hold +4.9 ps (SS) and +3.7 ps (FF) | run 28, `scripts/flat_timing.py` |
-| Top and die idle standard-cell power | 15% of full load | top 12.92%, die 6.82% | run 28, `scripts/idle_power.py` |
-| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 28, `scripts/scan_shift.py` |
-| No SLVT instance | none | none in the 24 netlists and databases built | run 28, `scripts/no_slvt.py` |
+| Skew through the hierarchy | 100 ps | 128.2 ps at SS, 133.8 ps at FF (open) | run 28 (previous RTL), `scripts/flat_timing.py` |
+| Flat setup and hold, both levels | 0 or more | setup +10.9 ps (func SS; run 26: -141.5 ps); hold +4.9 ps (SS) and +3.7 ps (FF) | run 28 (previous RTL), `scripts/flat_timing.py` |
+| Top and die idle standard-cell power | 15% of full load | top 12.92%, die 6.82% | run 28 (previous RTL), `scripts/idle_power.py` |
+| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 28 (previous RTL), `scripts/scan_shift.py` |
+| No SLVT instance | none | none in the 24 netlists and databases built | run 28 (previous RTL), `scripts/no_slvt.py` |
 | Partition cells | 24,000 estimate, 48,000 ceiling | 50,464 synthesized, 45,369 logic | run 22 |
-| Top's own cells | 18,000 estimate, 36,000 ceiling | 54,711 synthesized, 50,020 logic | run 15 |
+| Top's own cells | 18,000 estimate, 36,000 ceiling | 54,950 synthesized (run 29); 50,020 logic (run 15) | runs 15, 29 |
 
 ## Size and multiplier count
 
@@ -154,11 +163,13 @@ and SLVT cells (`scripts/no_slvt.py`).
   modelled.
 - The idle-power figure comes from a zero-delay, two-state simulation, so
   glitch power is left out.
-- Each partition's M6 supply bars run about 8 to 12 um past the top's
-  outermost M7 straps over it, where bank 0's SRAM and bank 3's register
-  file stand, so their ends are fed from one side. This follows from the
-  grid's settings and is not measured: sign-off's drop analysis gives each
-  partition's current at one node at its centre.
+- Sign-off's drop analysis feeds each partition's whole current into its
+  M6 supply bars at the partition's centre line (run 29's record), while
+  the partition draws it over its whole area. The figure therefore
+  follows the centre line's distance from a bump column, and the bar ends
+  beyond the top's outermost M7 straps over each partition, where bank
+  0's SRAM and bank 3's register file stand and which are fed from one
+  side, are not analysed.
 - The ECO's route holds every other net's wires as fixed metal, so the
   nets that it reroutes come back longer than the repair's placement
   estimates (run 24: up to 53% more capacitance on a rerouted net). The
@@ -182,17 +193,14 @@ and SLVT cells (`scripts/no_slvt.py`).
   stopped on DRT-0218 (a guide not connected to the design) after its
   first left 40 violations. A later round now routes the named nets'
   neighbours with them; no later round has run since.
-- The partitions' input pins carry no slew limit in their abstract, so
-  neither the flow nor sign-off checks them. In run 28, 523 of 2,352
-  partition input pins read over 320 ps at SS, up to 1,035 ps at
-  `u_tile_7/splat_data[193]`. Nearly all are `splat_data` pins of
-  `u_tile_6` and `u_tile_7`, each net driven by one inverter over about
-  305 um of wire, 210 um of it on M2 and M3 (run 26's count). Flat timing
-  passes them all in run 28, whose third ECO round put two repeaters on
-  the one net behind which it had failed by 141.5 ps (1,172 ps at its
-  pins before, 56 ps after). Buffering the broadcast nets at placement
-  is the fix still to make, at the next build of the top.
-- CI took 3,652 s on its last landing, against an aim of 20 minutes.
+- The partitions' timing views carry no slew limit on their pins. The
+  top's SDC sets the cells' own 320 ps limit on the whole design, so
+  repair buffers the broadcast nets into them: at run 29's placement no
+  partition input pin is over it apart from the 16 held by case analysis
+  (`scan_en`, `test_mode`), which the clock-tree stage repairs. Run 28's
+  routed layout had 523 over, up to 1,035 ps. Whether run 29's routed
+  layout keeps them under is not known yet.
+- CI took 4,506 s on its last landing, against an aim of 20 minutes.
 - The flow's own reports read the top's SDC after placement estimates, so
   their port budgets start from another reference register than
   sign-off's (run 24's ECO: -17.4 ps of setup in the flow's report, -6.1
@@ -201,6 +209,17 @@ and SLVT cells (`scripts/no_slvt.py`).
   hold in the flow's report, both passing at sign-off).
 - Synthesis merges the eight tile_rst_n registers of the top into one, which
   then drives the resets of all eight partitions across the die.
+- The register port's handshake registers have no reset, so they start
+  idle only if `reg_req` is low through the first reset after power-up
+  (interface section 5). The four-state reset check holds it low, and no
+  run starts with it high.
+- The assertion that the port's write strobe changes only at a rising
+  `core_clk` edge fired on the earlier port at one step of the bench's
+  reset sweep alone (4.8 ns after `reg_req`), so a shift of the clocks'
+  phase by about 50 ps could let that sweep miss such a fault. The
+  bench's `both_resets` code for a transfer that a reset crosses does
+  not run with seeds 1 to 9, and the return of `reg_ack` after a reset
+  is bounded only from below and by the bench's time-out.
 
 ## RTL freeze
 
