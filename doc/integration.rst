@@ -65,7 +65,8 @@ corner alone).
 
 ``core_clk`` runs at 850 MHz in the func mode and ``reg_clk`` at 200 MHz.
 The two are asynchronous, and the only paths between them are the register
-port's handshake, which is bounded by ``set_max_delay`` inside the macro.
+port's handshake and each domain's reset synchronizer in the other domain,
+both bounded by ``set_max_delay`` inside the macro.
 Both clocks run at 100 MHz in the shift mode.
 
 Both resets are asserted low and may be asserted asynchronously. Each must be

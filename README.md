@@ -147,17 +147,18 @@ and SLVT cells (`scripts/no_slvt.py`).
   may see the partitions' busy levels from before their own reset arrives.
   This was found by reasoning and is not tested: the bench's resets are
   40 ns long.
-- Nine of the top's drawn mutants survive in run 28's sign-off and have no
+- Nine of the top's drawn mutants survive on commit 218840b (`signoff run
+  --only lock,design,bench,mutants,coverage`, the CI check) and have no
   test that catches them yet: 3, 4, 13 and 16 of the draw over all modules
-  (26 of 30 caught, 26 needed) and 92, 93, 104, 108 and 109 of the control
-  draw (15 of 20 caught, 14 needed); `mutants.csv` of the sign-off run
-  names each one's change. By reading the RTL only: 93 (`start` stuck at
-  1 in `reg_port`) changes the port only if the host changes `reg_addr`,
-  `reg_write` or `reg_wdata` before `reg_ack` rises, which the handshake
-  forbids (`doc/interface.rst`, section 4.1); 104 (the read capture's
-  enable inverted) changes a read only if the register changes in the
-  few cycles between the access and the acknowledgment. The others have
-  not been looked at.
+  (26 of 30 caught, 26 needed) and 92, 93, 103, 106 and 107 of the control
+  draw (15 of 20 caught, 14 needed); `mutants.csv` of that run names each
+  one's change. By reading the RTL only: 93 (`start` stuck at 1 as the
+  capture enable of `reg_port`'s lines) changes an access only if the
+  host changes `reg_addr`, `reg_write` or `reg_wdata` before `reg_ack`
+  rises, which the handshake forbids (`doc/interface.rst`, section 4.1);
+  103 (the read capture's enable inverted) changes a read only if the
+  register changes in the few cycles between the access and the
+  acknowledgment. The others have not been looked at.
 - The flat timing reuses one partition extraction for all eight copies, so
   coupling between the top's M7 wires and the partitions' wiring is not
   modelled.
