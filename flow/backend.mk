@@ -146,10 +146,9 @@ eco2-route-top: eco2-top
 	  --outputs $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP)/eco2.figures \
 	  -- env ECO_STAGE=eco2 $(OPENROAD) flow/stages/eco_route.tcl
 
-# A third, targeted round on the second's result (flow/stages/eco.tcl): the
-# second left twelve clock-gate SE pins over the slew limit on a net whose
-# new buffer stood far from its loads, and the flat timing found one
-# broadcast net into two partitions at over 1.1 ns of transition.
+# A third, targeted round on the second's result (flow/stages/eco.tcl):
+# buffers moved to their loads and the repeaters that flow/crux_ssr/eco.tcl
+# names, each placed clear of clock wires, and hold pads.
 eco3-top: eco2-route-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) eco3 --time-limit 3600 \
 	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/lib/wires.tcl flow/stages/eco.tcl flow/crux_ssr/eco.tcl $(TOP_BACKEND) \

@@ -222,6 +222,16 @@ and SLVT cells (`scripts/no_slvt.py`).
   not run with seeds 1 to 9, and the return of `reg_ack` after a reset
   is bounded only from below and by the bench's time-out.
 
+## ECO rounds
+
+The top finishes after three ECO rounds on its routed database (`make
+eco-top` to `make eco3-route-top`, `flow/stages/eco.tcl` and
+`flow/crux_ssr/eco.tcl`). The named changes that runs 25 to 28 made on
+run 24's layout, two register clock pins moved to other leaves and two
+repeaters on `u_broadcast.splat_data[885]`, are not part of the build for
+run 29's layout. They stay in `flow/trials/eco_run28/named.tcl` and run
+with the flow of commit 8f1291d.
+
 ## RTL freeze
 
 The RTL is frozen from commit 2937603. A later RTL change needs a reason
