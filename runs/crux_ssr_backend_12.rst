@@ -21,10 +21,11 @@ signoff/crux_tile.toml -j 4 --record``) ended::
     SIGNOFF PASS crux_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     figures: bench_cycles=17399 ... cell_area_um2=7570.7 wire_length_um=3.359e+05 power_mw=42.71 ... setup_slack_ns=0.024628 hold_slack_ns=0.003723
 
-The layout's figures are run 24's to the last digit. The bench figures
-(17,399 cycles and 42.71 mW, against 17,408 and 42.70) come from a bench
-that was being extended while the run went on, so the partition's
-sign-off is to be run again on the committed bench.
+The layout's figures are run 24's to the last digit. The bench's (17,399
+cycles and 42.71 mW, against 17,408 and 42.70) change with the bench of
+commit 218840b. That first run went on while the bench was being
+extended, so it ran again on the committed bench (``-j 3``, recorded) and
+ended with the same line and figures.
 
 ``make sdc-tile`` wrote ``crux_tile_func.sdc`` and ``crux_tile_shift.sdc``
 (101 s and 89 s).
@@ -86,15 +87,16 @@ placement estimates, none of the 2,368 partition input pins is over
 are held by case analysis until the clock-tree stage repairs them (run
 28's routed layout had 523 pins over 320 ps, up to 1,035 ps).
 
-===========  ======  ========  ========  =========  ========  =========
-Stage        Time    Cells     WNS (ps)  TNS (ps)   Hold      Overflow
-===========  ======  ========  ========  =========  ========  =========
-floorplan    15 s    61,288    +246.0    0          --        --
-grid         317 s   61,288    --        --         --        --
-placement    990 s   63,180    +2.4      0          --        --
-clock tree   452 s   69,745    +0.5      0          +5.4 ps   --
-glob. route  2304 s  72,281    -26.7     -47.8      +11.9 ps  0
-===========  ======  ========  ========  =========  ========  =========
+===========  =======  ========  ========  =========  =========  =========
+Stage        Time     Cells     WNS (ps)  TNS (ps)   Hold (ps)  Overflow
+===========  =======  ========  ========  =========  =========  =========
+floorplan    15 s     61,288    +246.0    0          --         --
+grid         317 s    61,288    --        --         --         --
+placement    990 s    63,180    +2.4      0          --         --
+clock tree   452 s    69,745    +0.5      0          +5.4       --
+glob. route  2304 s   72,281    -26.7     -47.8      +11.9      0
+det. route   6617 s   72,281    -1.6      -1.6       -26.0      --
+===========  =======  ========  ========  =========  =========  =========
 
 The clock tree's balancing put 116 LVT delay cells ahead of 101 clock
 gates and 703 on 137 leaf nets, to a target of 920.8 ps at SS; the
@@ -108,9 +110,73 @@ flow's report takes from another reference register than sign-off's
 515.1 ps at ``u_tile_4/scan_in[0]`` and 453.6 ps at
 ``u_drain_seq.pop_q``, which the ECO's repair is there to mend.
 
+The detailed route (12 threads, 1 h 45 min in the router) ended with no
+violations after its seventh iteration::
+
+    [INFO DRT-0199]   Number of violations = 26603.
+    [INFO DRT-0199]   Number of violations = 3047.
+    [INFO DRT-0199]   Number of violations = 1844.
+    [INFO DRT-0199]   Number of violations = 114.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+It holds 984,812 um of wire (M2 316,857, M3 276,814, M4 255,316, M5
+99,657, M6 36,062, M7 104 um) and 714,664 vias. On its extraction the
+flow's report reads -1.6 ps of setup and -26.0 ps of hold, both with the
+port budgets that the flow's SDC reading takes from another reference
+register than sign-off's; the ECO rounds repair on the extraction.
+
+.. image:: crux_ssr_29_route.png
+
+One-corner sessions on the route's extraction, with the SDC read after it
+as sign-off reads it, gave the following (the flow's own probes, not
+sign-off):
+
+======  ==========  =========  ===========================  ====================
+Corner  Setup (ps)  Hold (ps)  Pins over the 320 ps limit   Worst clock-pin slew
+======  ==========  =========  ===========================  ====================
+SS      -1.6        -32.7      33                           99.8 ps
+TT      +211.3      -19.9      29                           83.9 ps
+FF      +292.1      -15.9      30                           --
+======  ==========  =========  ===========================  ====================
+
+The one setup miss is ``u_cull.center_carry[195]``, and the hold misses
+are the ingress registers behind the ``surfel_data`` ports
+(``u_ingress.hold_ov[9]`` and others), port paths that the ECO's hold pads
+are for. Of the 2,368 partition input pins only ``u_tile_4/scan_in[0]``
+is over 320 ps (439.3 ps at SS). The other slew misses are 26 loads of
+one placement buffer's net (``place13820``, up to 403 ps at SS) and the
+SE pins of four clock gates.
+
+Seventeen register clock pins are over the clocks check's 60 ps at TT,
+up to 83.9 ps at ``u_drain_seq.bands_drained[0]``. Fifteen of them hang on
+``clock_delay_net_14516791`` and one on ``clock_delay_net_17416820``, each
+driven by the balancing's last buffer (``cts(leaf_cell)``, BUFx8 RVT)
+with 16 registers, and one on ``clknet_3_0_0__48534_``. At SS, against
+the same 60 ps, 35 pins on four nets are over. None of the ECO rounds
+sized such a buffer, so the first round now does (``level_size_leaf_drivers``
+in ``flow/crux_ssr/eco.tcl``): each buffer whose register clock pins are
+over 60 ps at SS takes the first of BUFx12, BUFx16f and BUFx24 (LVT) that
+brings them within it, or the largest. The first try of the round
+stopped on EST-0104 in the repair that follows, since the resized cells'
+nets had lost their extraction; the estimates and the extraction are now
+loaded afresh after the sizing, as after the clock moves. The round then
+gave::
+
+    leaf driver clock_delay_14516795 on clock_delay_net_14516791: BUFx8_ASAP7_75t_R 99.8 ps -> BUFx24_ASAP7_75t_L 68.1 ps
+    leaf driver clock_delay_17416824 on clock_delay_net_17416820: BUFx8_ASAP7_75t_R 97.7 ps -> BUFx24_ASAP7_75t_L 76.0 ps
+    leaf driver clock_delay_40217052 on clock_delay_net_40217048: BUFx8_ASAP7_75t_R 66.3 ps -> BUFx12_ASAP7_75t_L 51.1 ps
+    leaf driver clkbuf_3_0_0__48534_ on clknet_3_0_0__48534_: BUFx12_ASAP7_75t_L 65.7 ps -> BUFx24_ASAP7_75t_L 59.6 ps
+    eco: 144 cells new, resized or moved, 1464 nets unrouted
+
+On the first two nets the largest buffer leaves the pins over 60 ps at
+SS, so their wire sets the slew; at TT they may still be over the clocks
+check's limit.
+
 Not run
 -------
 
-The top's ECO rounds, finish, GDS, sign-off, own checks and hand-off
-views have not run on run 29. Flat timing and skew through the hierarchy
+The first ECO round's route and the later rounds were running (``make
+gds-top``) when this record was written; the finish, GDS, sign-off, own
+checks and hand-off views have not run on run 29. Flat timing and skew through the hierarchy
 are therefore not known for it.

@@ -59,6 +59,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 29    crux_tile   sign-off     +24.6     0         +3.7       0          56,580    0     7,571        ``crux_ssr_backend_12.rst``
 29    crux_ssr    clock tree   +0.5      0         +5.4       --         69,745    --    10,606       ``crux_ssr_backend_12.rst``
 29    crux_ssr    glob. route  -26.7     -47.8     +11.9      0          72,281    --    10,868       ``crux_ssr_backend_12.rst``
+29    crux_ssr    det. route   -1.6      -1.6      -26.0      0          72,281    0     10,868       ``crux_ssr_backend_12.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own

@@ -70,6 +70,62 @@ proc level_size_block_gates {} {
 }
 
 # ---------------------------------------------------------------------------
+# Buffers that drive register clock pins
+# ---------------------------------------------------------------------------
+
+# Run 29's route left 17 register clock pins over 60 ps at TT (35 over 60 ps
+# at SS), on the nets of three BUFx8 that end the latency balancing's
+# chains and of one BUFx12 of the tree, each with up to 16 registers. Each
+# buffer whose register clock pins exceed the level's clock slew at the
+# slow corner takes the first size that brings them within it, or the
+# largest.
+set cts(leaf_sizes)        {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts(leaf_pin_slew)     60.0
+
+proc leaf_pins_worst {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [block_pin_slew $pin])}]
+  }
+  return $worst
+}
+
+proc level_size_leaf_drivers {} {
+  global cts
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[block_pin_slew $pin] <= $cts(leaf_pin_slew)} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  set resized 0
+  dict for {name net_name} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set before [[$inst getMaster] getName]
+    if {![string match BUF* $before]} {
+      puts "leaf driver $name: $before left as it is"
+      continue
+    }
+    set pins [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    set start [leaf_pins_worst $pins]
+    set worst $start
+    foreach size $cts(leaf_sizes) {
+      replace_cell $name $size
+      set worst [leaf_pins_worst $pins]
+      if {$worst <= $cts(leaf_pin_slew)} break
+    }
+    puts [format "leaf driver %s on %s: %s %.1f ps -> %s %.1f ps" $name $net_name $before $start \
+      [[$inst getMaster] getName] $worst]
+    incr resized
+  }
+  return $resized
+}
+
+# ---------------------------------------------------------------------------
 # Clock pins moved to another leaf of their own clock domain
 # ---------------------------------------------------------------------------
 

@@ -495,6 +495,14 @@ if {$source eq "route" && [info procs level_size_block_gates] ne ""} {
   level_size_block_gates
 }
 
+# Buffers whose register clock pins are over the level's clock slew take
+# the smallest size that brings them within it. A resized cell's nets lose
+# their extraction, so the estimates and the extraction are loaded afresh.
+if {$source eq "route" && [info procs level_size_leaf_drivers] ne "" && [level_size_leaf_drivers]} {
+  estimate_parasitics -placement
+  read_extracted_constraints
+}
+
 # Single registers that the level moves to another leaf of their clock
 # domain, each with its reason in the level's eco.tcl; the repairs below
 # then see their new arrivals. Edited in the database, the nets lose their

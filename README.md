@@ -10,7 +10,7 @@ one 2x2 quad per cycle against four depth banks of two SRAM macros each, and
 drains its pixels through an 8:1 merge onto a 256-bit output. The process is
 ASAP7 with RVT and LVT cells only.
 
-![crux_ssr routed](runs/crux_ssr_route.png)
+![crux_ssr routed, run 29](runs/crux_ssr_29_route.png)
 
 **The design is not signed off, and the top of the current RTL has no
 sign-off yet.** Both levels are implemented at 1.176 ns on ASAP7 RVT and
@@ -22,8 +22,9 @@ it is pending (`doc/interface.rst`, section 5), and the top is being laid
 out again for it (run 29, `runs/crux_ssr_backend_12.rst`), with denser M8
 and M9 supply straps, the cells' slew limit set on the partitions' pins
 and LVT cells in its clock balancing. Run 29's top is placed, has its
-clock tree and is globally routed with no overflow. Its detailed route,
-ECO rounds, finish, sign-off, own checks and hand-off views (`make
+clock tree and is routed in detail with no violations (global route
+without overflow). Its ECO rounds, finish, sign-off, own checks and
+hand-off views (`make
 abstract-top sdc-top`, so far run only on a stand-in built from a placed
 top) have not run to an end, so no figure of the current top's layout
 below comes from sign-off. A probe of
@@ -74,6 +75,7 @@ from commit 218840b.
 | Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | pass (run 24 without ECO: 61.0 ps and 69.6 ps) | run 28 (previous RTL) |
 | Top max slew | 320 ps | pass (run 26: 12 clock-gate SE pins over, 358.1 ps at FF) | run 28 (previous RTL) |
 | Top global route | no overflow | 0 | runs 24, 29 |
+| Top detailed route, before the ECO | no violations | 0 router violations (26,603 after the first iteration) | run 29 |
 | Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO routes 0 (11,665, 4,819 and 329 after their first passes) | runs 24 to 28 |
 | Skew through the hierarchy | 100 ps | 128.2 ps at SS, 133.8 ps at FF (open) | run 28 (previous RTL), `scripts/flat_timing.py` |
 | Flat setup and hold, both levels | 0 or more | setup +10.9 ps (func SS; run 26: -141.5 ps); hold +4.9 ps (SS) and +3.7 ps (FF) | run 28 (previous RTL), `scripts/flat_timing.py` |
@@ -210,6 +212,13 @@ and SLVT cells (`scripts/no_slvt.py`).
   hold in the flow's report, both passing at sign-off).
 - Synthesis merges the eight tile_rst_n registers of the top into one, which
   then drives the resets of all eight partitions across the die.
+- In run 29's routed top, before its ECO, 17 register clock pins read over
+  the clocks check's 60 ps at TT (up to 83.9 ps), 16 of them on two leaf
+  nets that the latency balancing's last buffer (BUFx8, RVT) drives with
+  16 registers each. The first ECO round now sizes such buffers; in run
+  29 two of them reached BUFx24 with their pins still at 68.1 and 76.0 ps
+  at SS, so on those nets the wire sets the slew, and whether they pass
+  at TT is not known until sign-off.
 - The register port's handshake registers have no reset, so they start
   idle only if `reg_req` is low through the first reset after power-up
   (interface section 5). The four-state reset check holds it low, and no
