@@ -24,12 +24,11 @@ and M9 supply straps, the cells' slew limit set on the partitions' pins
 and LVT cells in its clock balancing. Run 29's top is placed, has its
 clock tree and is routed in detail with no violations (global route
 without overflow). Its ECO rounds, finish, sign-off, own checks and
-hand-off views (`make
-abstract-top sdc-top`, so far run only on a stand-in built from a placed
-top) have not run to an end, so no figure of the current top's layout
-below comes from sign-off. A probe of
-the drop analysis on run 29's grid reads 1.57% on VDD and 1.62% on VSS
-against the top's 1.7% (an estimate, see the record).
+hand-off views (`make abstract-top sdc-top`, so far run only on a stand-in
+built from a placed top) have not run to an end, so no figure of the
+current top's layout below comes from sign-off. A probe of the drop
+analysis on run 29's grid reads 1.57% on VDD and 1.62% on VSS against the
+top's 1.7% (an estimate, see the record).
 
 The last top with a sign-off is run 28, the layout of the previous
 register port (RTL and flow of commit 36bf23e). Sign-off on it was
@@ -52,7 +51,8 @@ Run 24's partition was built from commit 83b4179 and its top from commit
 top with the ECO stages of commit 5192137, run 26 adds the second ECO
 round of commit 87d693f, and run 28 the targeted third round of commit
 28e3689. Run 29 rebuilt the partition from run 24's sources and the top
-from commit 218840b.
+from commit 218840b through its detailed route, with the ECO stages of
+commit fe719e2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
