@@ -27,6 +27,12 @@ commit 218840b. That first run went on while the bench was being
 extended, so it ran again on the committed bench (``-j 3``, recorded) and
 ended with the same line and figures.
 
+The partition's own checks on the rebuilt layout give run 24's figures:
+``scripts/scan_shift.py crux_tile`` shifts all eight chains (782 and 783
+flops), ``scripts/gating_ratio.py`` counts 5,981 of 6,257 flops behind
+clock gates (95.6%), and ``scripts/idle_power.py crux_tile`` reads
+0.0343 of 1.6355 mW in idle (2.09%).
+
 ``make sdc-tile`` wrote ``crux_tile_func.sdc`` and ``crux_tile_shift.sdc``
 (101 s and 89 s).
 

@@ -61,10 +61,10 @@ commit fe719e2.
 | Partition static drop | 0.8% (share of 2.5%) | 0.26% | runs 24, 29 |
 | Partition DRC, LVS, equivalence | clean | clean | runs 24, 29 |
 | Partition rtl proof | pass | pass | runs 24, 29 |
-| Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | run 24, `scripts/idle_power.py` |
-| Flops behind clock gates, partition | 90% | 95.6% | run 24, `scripts/gating_ratio.py` |
+| Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | runs 24, 29, `scripts/idle_power.py` |
+| Flops behind clock gates, partition | 90% | 95.6% | runs 24, 29, `scripts/gating_ratio.py` |
 | Flops behind clock gates, whole design | 90% | 99.6% | run 24, `scripts/gating_ratio.py` |
-| Partition scan shift | 8 chains | 8 of 8 shift | run 24, `scripts/scan_shift.py` |
+| Partition scan shift | 8 chains | 8 of 8 shift | runs 24, 29, `scripts/scan_shift.py` |
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
