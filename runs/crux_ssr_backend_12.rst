@@ -182,7 +182,24 @@ check's limit.
 Not run
 -------
 
-The first ECO round's route and the later rounds were running (``make
-gds-top``) when this record was written; the finish, GDS, sign-off, own
-checks and hand-off views have not run on run 29. Flat timing and skew through the hierarchy
+The first ECO round's route (``make gds-top``, 8 threads) held 65,603
+nets with their wires and routed 1,588. Its first round went from 7,975
+violations after the first pass to 17 after its eighth, naming 18 signal
+nets::
+
+    eco: round 1 left 17 router violations, naming 18 signal nets
+    eco: 2697 nets with wires over the named nets' cells are routed again too
+    eco: round 2, 64476 nets held with their wires (1247878 shapes), 2715 nets to route
+
+The second round stopped, as run 27's had, on the router's guide check,
+with 357 errors such as::
+
+    [ERROR DRT-0218] Guide is not connected to design for net u_broadcast.splat_data\[534\]
+    build/crux_ssr/eco_route: FAILED (exit 1) after 2349 s
+
+So routing the named nets' neighbours with them, the change made after
+run 27, does not remove DRT-0218. The route's later rounds are the fault
+to mend before the ECO can finish; the first round's edit
+(``eco_edit.def``) stands. The finish, GDS, sign-off, own checks and
+hand-off views have not run on run 29. Flat timing and skew through the hierarchy
 are therefore not known for it.

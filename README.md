@@ -25,7 +25,8 @@ and LVT cells in its clock balancing. Run 29's top is placed, has its
 clock tree and is routed in detail with no violations (global route
 without overflow). Its ECO rounds, finish, sign-off, own checks and
 hand-off views (`make abstract-top sdc-top`, so far run only on a stand-in
-built from a placed top) have not run to an end, so no figure of the
+built from a placed top) have not run to an end (the first ECO round's route stopped in its
+second round on DRT-0218, see known weaknesses), so no figure of the
 current top's layout below comes from sign-off. A probe of the drop
 analysis on run 29's grid reads 1.57% on VDD and 1.62% on VSS against the
 top's 1.7% (an estimate, see the record).
@@ -192,10 +193,10 @@ and SLVT cells (`scripts/no_slvt.py`).
   about 17 ps less hold once split, and `net14`, split by `wire14`, passed
   its estimate and read 353.9 ps of slew once routed (run 26).
 - The ECO route's later rounds, which reroute the nets that the router's
-  report names, failed the one time they ran: run 27's second round
-  stopped on DRT-0218 (a guide not connected to the design) after its
-  first left 40 violations. A later round now routes the named nets'
-  neighbours with them; no later round has run since.
+  report names with their neighbours, fail: run 27's and run 29's second
+  rounds stopped on DRT-0218 (a guide not connected to the design) after
+  their first rounds left 40 and 17 violations. Run 29's ECO therefore
+  stops at its first route, and its top has no finished layout.
 - The partitions' timing views carry no slew limit on their pins. The
   top's SDC sets the cells' own 320 ps limit on the whole design, so
   repair buffers the broadcast nets into them: at run 29's placement no
