@@ -184,7 +184,7 @@ Not run
 
 The first ECO round's route (``make gds-top``, 8 threads) held 65,603
 nets with their wires and routed 1,588. Its first round went from 7,975
-violations after the first pass to 17 after its eighth, naming 18 signal
+violations after the first pass to 17 after its seventh, naming 18 signal
 nets::
 
     eco: round 1 left 17 router violations, naming 18 signal nets
@@ -198,8 +198,11 @@ with 357 errors such as::
     build/crux_ssr/eco_route: FAILED (exit 1) after 2349 s
 
 So routing the named nets' neighbours with them, the change made after
-run 27, does not remove DRT-0218. The route's later rounds are the fault
-to mend before the ECO can finish; the first round's edit
+run 27, does not remove DRT-0218. Both failures came from a second global
+route in the session that had already routed in detail, which is the
+suspect now (not established); a later round in a fresh session, read
+from the first round's saved database, is the change to try. The route's
+later rounds are the fault to mend before the ECO can finish; the first round's edit
 (``eco_edit.def``) stands. The finish, GDS, sign-off, own checks and
 hand-off views have not run on run 29. Flat timing and skew through the hierarchy
 are therefore not known for it.
