@@ -131,7 +131,7 @@ SIGNOFF            := signoff run
 SIGNOFF_OUT        := build/signoff
 
 .PHONY: test-model vectors bench xreset model own-checks-tile early-tile early-top \
-        signoff-ci-top signoff-ci-tile ci
+        signoff-ci-top signoff-ci-tile verilator-cpp ci
 
 test-model:
 	python3 model/test_model.py
@@ -145,6 +145,9 @@ bench:
 
 xreset:
 	scripts/xreset_check.sh
+
+verilator-cpp:
+	scripts/verilator_harness.sh
 
 model:
 	model/murphi/run.sh
@@ -184,5 +187,6 @@ ci:
 	$(MAKE) synth-top
 	$(MAKE) early-top
 	$(MAKE) xreset
+	$(MAKE) verilator-cpp
 
 include flow/backend.mk

@@ -123,11 +123,16 @@ module reg_port (
 
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) !request_q || reg_req);
 
-  // access changes only at rising core_clk edges, never with a reset
-  assert property (@(posedge access) !core_clk);
-  assert property (@(negedge access) !core_clk);
+  // access changes only in the time step of a rising core_clk edge, never
+  // with a reset. The check compares times rather than sampling core_clk,
+  // since a simulator whose clocks are set from C++ samples the clock after
+  // it has risen.
+`ifndef SYNTHESIS
+  realtime core_rise;
 
-  always @(posedge access) assert (core_clk);
-  always @(negedge access) assert (core_clk);
+  always @(posedge core_clk) core_rise = $realtime;
+
+  always @(access) assert ($realtime == core_rise);
+`endif
 
 endmodule

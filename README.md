@@ -119,7 +119,10 @@ lock,design,bench,mutants,coverage` on the top and `--only
 lock,design,bench,coverage` on the partition, the partition's flow through
 placement with the floorplan check, the self-tests of every own check (each
 shown failing on bad inputs), the gating check, `signoff run --early` on
-both levels and the four-state reset check in Icarus.
+both levels, the four-state reset check in Icarus, and a register write
+and read-back on a Verilator model of the top with assertions on, whose
+clocks and resets are driven from C++ (`tb/verilator/crux_ssr_harness.cpp`,
+three seeds of random clock phases).
 
 | Command | Result |
 |---|---|
@@ -135,6 +138,7 @@ both levels and the four-state reset check in Icarus.
 | `make own-checks` | floorplan, gating, scan shift at both levels, four-state reset, flat timing, idle power, IR sum and SLVT checks |
 | `make signoff` | everything above from a clean checkout |
 | `make xreset` | the four-state reset check in Icarus |
+| `make verilator-cpp` | the top built by Verilator with assertions on and driven from C++, one register write and read-back |
 
 The project's own checks cover what `signoff` does not measure: scan shift
 through every chain (`scripts/scan_shift.py`), the four-state reset check
@@ -225,9 +229,20 @@ and SLVT cells (`scripts/no_slvt.py`).
   (interface section 5). The four-state reset check holds it low, and no
   run starts with it high.
 - The assertion that the port's write strobe changes only at a rising
-  `core_clk` edge fired on the earlier port at one step of the bench's
-  reset sweep alone (4.8 ns after `reg_req`), so a shift of the clocks'
-  phase by about 50 ps could let that sweep miss such a fault. The
+  `core_clk` edge fails `reg_reset` on the earlier port, but in the form
+  that sampled `core_clk` it fired at one step of the bench's reset sweep
+  alone (4.8 ns after `reg_req`), so a shift of the clocks' phase by
+  about 50 ps could let that sweep miss such a fault. The current form,
+  which compares times, was run on the earlier port in `reg_reset` alone,
+  where the run stops at the first failure.
+- The Verilator model driven from C++ starts every register at zero. With
+  random initial values (`randReset(2)` in the harness) and the resets
+  low from time 0, many of the design's assertions fired at the first
+  `core_clk` edge in a trial that was not analysed further. The likely
+  cause is that a reset held low from time 0 has no falling edge, so the
+  reset synchronizers keep their random outputs until that first edge.
+  The C++ test writes and reads one register, FX, and changes its inputs
+  only at falling `reg_clk` edges. The
   bench's `both_resets` code for a transfer that a reset crosses does
   not run with seeds 1 to 9, and the return of `reg_ack` after a reset
   is bounded only from below and by the bench's time-out.
