@@ -114,9 +114,9 @@ proc wire_shapes {wire} {
 # reached: run 24's first ECO route kept 14 violations (shorts and
 # end-of-line spacing on M2 and M3) from its third pass on. The nets whose
 # wires or vias on the lower layers pass over a changed cell are therefore
-# routed again too (eco.tcl, and eco_route.tcl from its second round), with
-# a margin round each cell for end-of-line spacing; the router's patches
-# count. Cells are looked up in buckets of 5 um. Returns the nets found.
+# routed again too (eco.tcl), with a margin round each cell for end-of-line
+# spacing; the router's patches count. Cells are looked up in buckets of
+# 5 um. Returns the nets found.
 proc nets_over_cells {cells layers margin_um} {
   set bucket [expr {5 * [[block] getDbUnitsPerMicron]}]
   set margin [expr {round($margin_um * [[block] getDbUnitsPerMicron])}]
