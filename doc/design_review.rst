@@ -74,6 +74,11 @@ R12   low       The splat record grew from the planned 230 bits  The spine heigh
 The status of each covering test or run on the current RTL is given below.
 Bench results are from ``signoff run --only bench`` and ``scripts/run_bench.sh``
 with all twelve runs passing. Model results are from ``make model``.
+The top's layout figures are those of run 28, the last top with a
+finished layout and a sign-off, built from the previous register port
+(commit 36bf23e); the current RTL's top (run 31) is routed, but its ECO
+route does not end clean, so it has no finished layout yet
+(``runs/crux_ssr_backend_13.rst``).
 
 ====  ================================================================================
 ID    Status

@@ -1,0 +1,146 @@
+crux_ssr backend 13: runs 30 and 31, the ECO route's later rounds and the top's finished layout
+==============================================================================================
+
+Run 30 tried the ECO route's later rounds on run 29's routed top, and run
+31 rebuilt both levels from a clean build folder on commit 7430ede and
+finished the top. The RTL is that of commit be670f4, whose only change
+against run 29's (commit 218840b) is the register port's write-strobe
+check, which synthesis does not read: the top's synthesized netlist, scan
+list and synchronizer list are byte for byte those of run 29.
+
+RTL of commit be670f4
+---------------------
+
+The register port's write-strobe check now compares the time of each
+change of ``access`` with that of the last rising ``core_clk`` edge, in
+place of two properties that read ``core_clk``'s sampled value at an
+event of ``access``, which a Verilator model driven from C++ reads as 1
+at the very edge that changes ``access``. On that commit:
+
+- ``make verilator-cpp`` (the top built by Verilator with assertions on,
+  clocks and resets driven from C++ at random phases, seeds 1 to 3,
+  one write of FX and its read-back) passes; with the previous
+  ``reg_port.sv`` it stops at ``reg_port.sv:127`` at the first access;
+- the bench passes all twelve runs, and ``signoff run --only design``
+  passes;
+- the previous port (commit 218840b's parent) with the new check fails
+  ``reg_reset`` with the check's assertion at 17.634 us;
+- the CI function check (``signoff run signoff/crux_ssr.toml --only
+  lock,design,bench,mutants,coverage``) passes: bench 994 s (17,399
+  cycles), coverage 642 s, mutants 1,669 s;
+- synthesis of the top gives a byte-identical ``synth.v``,
+  ``scan_skip.txt`` and ``sync_flops.txt`` to those of commit 218840b.
+
+Run 30: the ECO route's later rounds
+------------------------------------
+
+Run 29's second ECO route round stopped on DRT-0218 in the session of the
+first round (``runs/crux_ssr_backend_12.rst``). In run 30 each later round
+runs in a new OpenROAD session, which reads the design as the round before
+left it, from DEF (``flow/stages/eco_route.tcl``). The first try still
+routed again every net over the named nets' cells. Its first round went
+from 7,077 violations after the first pass to 17, naming 18 signal nets,
+three of them clock nets (``clknet_1_0_0__48529_``,
+``clknet_leaf_9__48529_`` and ``clknet_0__48534_``). The second round, in a
+new session, passed the router's guide check with no DRT-0218, but with
+2,715 nets to route it read 11,141, 2,397 and 1,730 violations after its
+first three passes, and was stopped.
+
+On the first round's report, the nets with shapes near a violation
+number 833 within 1 um on any layer, 517 within 1 um on the violation's
+own layer and 114 within 0.3 um on its own layer (a via counts on its
+bottom layer and the one above). A later round now routes the named nets
+and those within 0.3 um on the violation's layer. The second try of run
+30, with that rule, was ended by a restart of the machine before its
+second round, and the build folder was lost with it.
+
+Run 31: both levels from a clean build folder
+---------------------------------------------
+
+Partition
+~~~~~~~~~
+
+``make abstract-tile gds-tile`` (8 threads): synthesis 107 s, floorplan
+7 s, grid 37 s, placement 476 s, clock tree 113 s, global route 533 s,
+detailed route 1,994 s, finish 82 s, each timing view 29 to 35 s and GDS
+6 s. The cell counts after each stage are run 24's and run 29's (56,580
+after global route). The recorded sign-off (``signoff run
+signoff/crux_tile.toml -j 3 --record``, 2,002 s) ended::
+
+    SIGNOFF PASS crux_tile: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: bench_cycles=17399 bench_surfel_cycles=12 synth_cells=50464 die_area_um2=20832 core_area_um2=20176 cell_area_um2=7570.7 wire_length_um=3.359e+05 power_mw=42.71 period_ns=1.176 setup_slack_ns=0.024628 hold_slack_ns=0.003723 timed_endpoints=27274 exceptions=1 excepted_endpoints=0
+
+The figures it wrote to ``runs/signoff.csv`` are those already there, so
+the file is unchanged. The partition's own checks on this layout:
+``scripts/scan_shift.py crux_tile`` shifts all eight chains (782 and 783
+flops), ``scripts/gating_ratio.py`` reads 95.6%, ``scripts/idle_power.py
+crux_tile`` 2.09% and ``scripts/check_floorplan.py`` passes (53.8%
+utilization, 8 scan chains). ``make sdc-tile`` wrote both modes' SDC.
+
+Top stages
+~~~~~~~~~~
+
+``make gds-top``, with the detailed route on 12 threads and the other
+stages on 8:
+
+===========  =======  ========  ========  =========  =========
+Stage        Time     Cells     WNS (ps)  TNS (ps)   Overflow
+===========  =======  ========  ========  =========  =========
+synthesis    86 s     54,950    --        --         --
+floorplan    12 s     61,288    +246.0    0          --
+grid         255 s    61,288    --        --         --
+placement    734 s    63,180    +2.4      0          --
+clock tree   468 s    69,745    +0.5      0          --
+glob. route  2681 s   72,281    -26.7     -47.8      0
+det. route   4697 s   72,281    -1.6      -1.6       --
+first ECO    182 s    --        --        --         --
+===========  =======  ========  ========  =========  =========
+
+Every figure, the detailed route's violation counts (26,603, 3,047,
+1,844, 114, 10, 7, 7 and 0) and its picture (``crux_ssr_29_route.png``,
+byte for byte) are run 29's, so run 29's record
+(``runs/crux_ssr_backend_12.rst``) holds for this route too: hold -26.0
+ps in the flow's report, the probes of each corner, and the seventeen
+register clock pins over 60 ps at TT. The first ECO round sized the same
+four leaf drivers, inserted 35 buffers in 26 nets for 31 slew misses and
+4 hold buffers, and unrouted 1,464 nets (144 cells new, resized or moved,
+1,307 neighbours whose M1 to M3 wires pass over a changed cell).
+
+ECO route
+~~~~~~~~~
+
+The first ECO round's route (``make eco-route-top``, 8 threads) ran three
+rounds, each in its own session, and was stopped in its fourth since the
+count was growing:
+
+=====  =============  ================================================  ========
+Round  Nets to route  Violations after each pass                        Time
+=====  =============  ================================================  ========
+1      1,588          7,975, 836, 514, 74, 22, 17, 17                   23 min
+2      173            2,288, 437, 297, 99, 55, 55, 18                   22 min
+3      131            2,120, 481, 383, 172, 108, 86, 78                 13 min
+4      214            stopped                                           --
+=====  =============  ================================================  ========
+
+No round stopped on DRT-0218, so a fresh session per round mends that
+fault, but rerouting the named nets with their neighbours within 0.3 um
+does not converge: each later round moves the violations rather than
+removing them.
+
+Of round 1's 17 violations, 15 lie in x = 294 to 364 um, y = 151 to
+194 um, the middle of the spine, where the setup engine's registers and
+the clock trees of its gated clocks stand (22 BUFx12 clock buffers within
+8 by 12 um around (341, 161)). Nine are against VSS or VDD on M3, at
+x = 339.25 to 339.52 um and 321.48 to 321.61 um (and one at 249.95 um),
+repeating every 0.54 um in y, the pitch of the M2 rails; these columns
+lie under the top's M7 strap pairs (the VDD strap at x = 340.66 to
+341.21 um). Most of the named nets are not the ECO's own but long nets
+that it unrouted because their M1 to M3 wires passed over a changed
+cell, such as ``net16435`` (51 pins, the scan enable of ``u_setup``
+registers), ``net15243`` (46 pins), ``net13944`` (28) and ``net13858``
+(25). Rerouted with every other wire held, such a net finds no free track
+past the supply columns in that area, which the full route, free to move
+every wire, does. Round 2's violations lie around (340, 160) again and
+involve the gated clocks' root nets (``clknet_0__48532_`` to
+``clknet_0__48565_``), which its 0.3 um rule had unrouted.
+

@@ -10,26 +10,30 @@ one 2x2 quad per cycle against four depth banks of two SRAM macros each, and
 drains its pixels through an 8:1 merge onto a 256-bit output. The process is
 ASAP7 with RVT and LVT cells only.
 
-![crux_ssr routed, run 29](runs/crux_ssr_29_route.png)
+![crux_ssr routed, runs 29 and 31, before the ECO](runs/crux_ssr_29_route.png)
 
 **The design is not signed off, and the top of the current RTL has no
 sign-off yet.** Both levels are implemented at 1.176 ns on ASAP7 RVT and
-LVT cells. The partition `crux_tile` passes sign-off (run 29, SIGNOFF PASS
-with setup +24.6 ps and hold +3.7 ps, the same layout as run 24, recorded
-in `runs/signoff.csv`). The register port was changed at commit 218840b so
-that each request is carried out exactly once whatever reset comes while
-it is pending (`doc/interface.rst`, section 5), and the top is being laid
-out again for it (run 29, `runs/crux_ssr_backend_12.rst`), with denser M8
-and M9 supply straps, the cells' slew limit set on the partitions' pins
-and LVT cells in its clock balancing. Run 29's top is placed, has its
-clock tree and is routed in detail with no violations (global route
-without overflow). Its ECO rounds, finish, sign-off, own checks and
-hand-off views (`make abstract-top sdc-top`, so far run only on a stand-in
-built from a placed top) have not run to an end (the first ECO round's route stopped in its
-second round on DRT-0218, see known weaknesses), so no figure of the
-current top's layout below comes from sign-off. A probe of the drop
-analysis on run 29's grid reads 1.57% on VDD and 1.62% on VSS against the
-top's 1.7% (an estimate, see the record).
+LVT cells. The partition `crux_tile` passes sign-off (run 31, SIGNOFF PASS
+with setup +24.6 ps and hold +3.7 ps, the layout of runs 24 and 29,
+recorded in `runs/signoff.csv`). The RTL is that of commit be670f4: its
+register port carries each request out exactly once whatever reset comes
+while it is pending (`doc/interface.rst`, section 5), and its write-strobe
+check holds in a Verilator model driven from C++. The top of this RTL
+(run 31, `runs/crux_ssr_backend_13.rst`), with denser M8 and M9 supply
+straps, the cells' slew limit on the partitions' pins and LVT cells in its
+clock balancing, is placed, has its clock tree and is routed in detail
+with no violations (global route without overflow); the picture above is
+that route. Its first ECO round's route does not end clean: its first
+round leaves 17 router violations in the middle of the spine, and the
+later rounds, which route the named nets again with their neighbours,
+raised the count to 78 by the third (see known weaknesses). The top
+therefore has no finished layout: its ECO rounds, finish, sign-off, own
+checks and hand-off views (`make abstract-top sdc-top`) have not run on
+it, and no figure of the current top's layout below comes from sign-off.
+A probe of the drop analysis on the current grid reads 1.57% on VDD and
+1.62% on VSS against the top's 1.7% (an estimate,
+`runs/crux_ssr_backend_12.rst`).
 
 The last top with a sign-off is run 28, the layout of the previous
 register port (RTL and flow of commit 36bf23e). Sign-off on it was
@@ -52,20 +56,21 @@ Run 24's partition was built from commit 83b4179 and its top from commit
 top with the ECO stages of commit 5192137, run 26 adds the second ECO
 round of commit 87d693f, and run 28 the targeted third round of commit
 28e3689. Run 29 rebuilt the partition from run 24's sources and the top
-from commit 218840b through its detailed route, with the ECO stages of
-commit fe719e2.
+from commit 218840b through its detailed route, and run 31 rebuilt both
+from commit 7430ede (RTL of be670f4, the same netlists) with the same
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup and hold, SS/FF, 5% OCV | 0 or more | setup +24.6 ps at SS; hold +3.7 ps at FF, +4.6 ps at SS | runs 24, 29 |
-| Partition clock-pin slew at TT | 60 ps | 29.2 ps | runs 24, 29 |
-| Partition static drop | 0.8% (share of 2.5%) | 0.26% | runs 24, 29 |
-| Partition DRC, LVS, equivalence | clean | clean | runs 24, 29 |
-| Partition rtl proof | pass | pass | runs 24, 29 |
-| Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | runs 24, 29, `scripts/idle_power.py` |
-| Flops behind clock gates, partition | 90% | 95.6% | runs 24, 29, `scripts/gating_ratio.py` |
+| Partition setup and hold, SS/FF, 5% OCV | 0 or more | setup +24.6 ps at SS; hold +3.7 ps at FF, +4.6 ps at SS | runs 24, 29, 31 |
+| Partition clock-pin slew at TT | 60 ps | 29.2 ps | runs 24, 29, 31 |
+| Partition static drop | 0.8% (share of 2.5%) | 0.26% | runs 24, 29, 31 |
+| Partition DRC, LVS, equivalence | clean | clean | runs 24, 29, 31 |
+| Partition rtl proof | pass | pass | runs 24, 29, 31 |
+| Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | runs 24, 29, 31, `scripts/idle_power.py` |
+| Flops behind clock gates, partition | 90% | 95.6% | runs 24, 29, 31, `scripts/gating_ratio.py` |
 | Flops behind clock gates, whole design | 90% | 99.6% | run 24, `scripts/gating_ratio.py` |
-| Partition scan shift | 8 chains | 8 of 8 shift | runs 24, 29, `scripts/scan_shift.py` |
+| Partition scan shift | 8 chains | 8 of 8 shift | runs 24, 29, 31, `scripts/scan_shift.py` |
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
@@ -75,8 +80,9 @@ commit fe719e2.
 | Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 28 (previous RTL) |
 | Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | pass (run 24 without ECO: 61.0 ps and 69.6 ps) | run 28 (previous RTL) |
 | Top max slew | 320 ps | pass (run 26: 12 clock-gate SE pins over, 358.1 ps at FF) | run 28 (previous RTL) |
-| Top global route | no overflow | 0 | runs 24, 29 |
-| Top detailed route, before the ECO | no violations | 0 router violations (26,603 after the first iteration) | run 29 |
+| Top global route | no overflow | 0 | runs 24, 29, 31 |
+| Top detailed route, before the ECO | no violations | 0 router violations (26,603 after the first iteration) | runs 29, 31 |
+| Top ECO route | no violations | 17 router violations after the first round, 18 after the second, 78 after the third (open) | run 31 |
 | Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO routes 0 (11,665, 4,819 and 329 after their first passes) | runs 24 to 28 |
 | Skew through the hierarchy | 100 ps | 128.2 ps at SS, 133.8 ps at FF (open) | run 28 (previous RTL), `scripts/flat_timing.py` |
 | Flat setup and hold, both levels | 0 or more | setup +10.9 ps (func SS; run 26: -141.5 ps); hold +4.9 ps (SS) and +3.7 ps (FF) | run 28 (previous RTL), `scripts/flat_timing.py` |
@@ -196,18 +202,27 @@ and SLVT cells (`scripts/no_slvt.py`).
   which gave less wire delay than the extraction: two port nets read
   about 17 ps less hold once split, and `net14`, split by `wire14`, passed
   its estimate and read 353.9 ps of slew once routed (run 26).
-- The ECO route's later rounds, which reroute the nets that the router's
-  report names with their neighbours, fail: run 27's and run 29's second
-  rounds stopped on DRT-0218 (a guide not connected to the design) after
-  their first rounds left 40 and 17 violations. Run 29's ECO therefore
-  stops at its first route, and its top has no finished layout.
+- The ECO route does not end clean on the current top. Its first round
+  routes the nets that the ECO changed with the 1,307 nets whose M1 to
+  M3 wires pass over a changed cell, holding every other wire, and
+  leaves 17 violations (run 31), 15 of them in the middle of the spine
+  where the setup engine's registers and its gated clocks' trees stand,
+  nine against the supply shapes on M3 under the M7 strap pairs. The
+  named nets are mostly long neighbours, such as a 51-pin scan enable,
+  that find no free track there with the other wires held. Each later
+  round runs in a new session and routes the named nets with those that
+  have shapes within 0.3 um of a violation on its layer (28 clock nets in
+  round 2); the count went 17, 18, 78 over three rounds, and the stage
+  was stopped. The finish, sign-off and hand-off views of the current
+  top wait on this route.
 - The partitions' timing views carry no slew limit on their pins. The
   top's SDC sets the cells' own 320 ps limit on the whole design, so
   repair buffers the broadcast nets into them: at run 29's placement no
   partition input pin is over it apart from the 16 held by case analysis
   (`scan_en`, `test_mode`), which the clock-tree stage repairs. Run 28's
-  routed layout had 523 over, up to 1,035 ps. Whether run 29's routed
-  layout keeps them under is not known yet.
+  routed layout had 523 over, up to 1,035 ps; the current top's route
+  (runs 29 and 31) has one, `u_tile_4/scan_in[0]` at 439.3 ps at SS,
+  for the ECO's repair to mend.
 - CI took 4,506 s on its last landing, against an aim of 20 minutes.
 - The flow's own reports read the top's SDC after placement estimates, so
   their port budgets start from another reference register than
@@ -217,13 +232,13 @@ and SLVT cells (`scripts/no_slvt.py`).
   hold in the flow's report, both passing at sign-off).
 - Synthesis merges the eight tile_rst_n registers of the top into one, which
   then drives the resets of all eight partitions across the die.
-- In run 29's routed top, before its ECO, 17 register clock pins read over
-  the clocks check's 60 ps at TT (up to 83.9 ps), 16 of them on two leaf
-  nets that the latency balancing's last buffer (BUFx8, RVT) drives with
-  16 registers each. The first ECO round now sizes such buffers; in run
-  29 two of them reached BUFx24 with their pins still at 68.1 and 76.0 ps
-  at SS, so on those nets the wire sets the slew, and whether they pass
-  at TT is not known until sign-off.
+- In the current top's route (runs 29 and 31), before its ECO, 17
+  register clock pins read over the clocks check's 60 ps at TT (up to
+  83.9 ps), 16 of them on two leaf nets that the latency balancing's last
+  buffer (BUFx8, RVT) drives with 16 registers each. The first ECO round
+  sizes such buffers; two of them reach BUFx24 with their pins still at
+  68.1 and 76.0 ps at SS, so on those nets the wire sets the slew, and
+  whether they pass at TT is not known until sign-off.
 - The register port's handshake registers have no reset, so they start
   idle only if `reg_req` is low through the first reset after power-up
   (interface section 5). The four-state reset check holds it low, and no
@@ -249,9 +264,10 @@ and SLVT cells (`scripts/no_slvt.py`).
 
 ## ECO rounds
 
-The top finishes after three ECO rounds on its routed database (`make
-eco-top` to `make eco3-route-top`, `flow/stages/eco.tcl` and
-`flow/crux_ssr/eco.tcl`). The named changes that runs 25 to 28 made on
+The top is built to finish after three ECO rounds on its routed database
+(`make eco-top` to `make eco3-route-top`, `flow/stages/eco.tcl` and
+`flow/crux_ssr/eco.tcl`); the first round's route does not yet end clean
+(known weaknesses). The named changes that runs 25 to 28 made on
 run 24's layout, two register clock pins moved to other leaves and two
 repeaters on `u_broadcast.splat_data[885]`, are not part of the build for
 run 29's layout. They stay in `flow/trials/eco_run28/named.tcl` and run
