@@ -200,13 +200,15 @@ proc nets_near_violations {path margin_um} {
 }
 
 # Rounds. The held wires cannot move, so where a changed cell's pin or a
-# new wire's only way lies under them, a few violations stay that no
-# further pass removes: run 25's first attempt went from 11,665 violations
-# after the first pass to 24 after the fifth, and its stubborn-tile passes
-# (six minutes each) then left 24. Each round therefore ends after its
-# sixth pass; the next unroutes the nets that the router's report names,
-# held ones too, and routes them alone with everything else held, until
-# no violation is left or the rounds run out.
+# new wire's only way lies under them, a few violations can stay: run 25's
+# first attempt went from 11,665 violations after the first pass to 24
+# after the fifth and kept 24. The router's passes after the seventh
+# still help, though: run 31's first round stood at 17 after its sixth and
+# seventh passes and went to 5 after the eighth and 3 after the tenth.
+# Each round therefore ends after its 21st pass; the next unroutes the
+# nets that the router's report names, held ones too, and routes them
+# alone with everything else held, until no violation is left or the
+# rounds run out.
 #
 # A later round runs in a new session, which reads the design as this
 # round leaves it from DEF. Run 27's and run 29's second rounds, run in the
@@ -224,7 +226,7 @@ puts "eco: round $round, [llength $held] nets held with their wires ($::held_sha
 # route may leave a guide where it must.
 global_route -allow_congestion -congestion_report_file $out/congestion_${eco_stage}_$round.rpt
 set round_drc $out/${eco_stage}_drc_$round.rpt
-detailed_route -output_drc $round_drc -droute_end_iter 6 -verbose 1
+detailed_route -output_drc $round_drc -droute_end_iter 20 -verbose 1
 release_held_nets $held
 if {[held_wire_length $held] != $held_length} {
   error "eco: the held nets' wire length changed in the route"
