@@ -77,7 +77,7 @@ with all twelve runs passing. Model results are from ``make model``.
 The top's layout figures are those of run 28, the last top with a
 finished layout and a sign-off, built from the previous register port
 (commit 36bf23e); the current RTL's top (run 31) is routed, but its ECO
-route does not end clean, so it has no finished layout yet
+rounds have not run to an end, so it has no finished layout yet
 (``runs/crux_ssr_backend_13.rst``).
 
 ====  ================================================================================

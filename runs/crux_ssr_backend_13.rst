@@ -127,14 +127,14 @@ fault, but rerouting the named nets with their neighbours within 0.3 um
 does not converge: each later round moves the violations rather than
 removing them.
 
-Of round 1's 17 violations, 15 lie in x = 294 to 364 um, y = 151 to
+Of round 1's 17 violations, 16 lie in x = 294 to 364 um, y = 151 to
 194 um, the middle of the spine, where the setup engine's registers and
 the clock trees of its gated clocks stand (22 BUFx12 clock buffers within
-8 by 12 um around (341, 161)). Nine are against VSS or VDD on M3, at
-x = 339.25 to 339.52 um and 321.48 to 321.61 um (and one at 249.95 um),
-repeating every 0.54 um in y, the pitch of the M2 rails; these columns
-lie under the top's M7 strap pairs (the VDD strap at x = 340.66 to
-341.21 um). Most of the named nets are not the ECO's own but long nets
+8 by 12 um around (341, 161)). Eleven are against VSS or VDD on M3: ten
+at x = 321.5 to 323.2 um and 339.2 to 339.5 um and one at 249.9 um, at
+heights that repeat every 0.54 um, the pitch of the M2 rails. These
+columns lie under the top's M7 strap pairs (the VDD strap at x = 340.66
+to 341.21 um). Most of the named nets are not the ECO's own but long nets
 that it unrouted because their M1 to M3 wires passed over a changed
 cell, such as ``net16435`` (51 pins, the scan enable of ``u_setup``
 registers), ``net15243`` (46 pins), ``net13944`` (28) and ``net13858``
@@ -143,4 +143,37 @@ past the supply columns in that area, which the full route, free to move
 every wire, does. Round 2's violations lie around (340, 160) again and
 involve the gated clocks' root nets (``clknet_0__48532_`` to
 ``clknet_0__48565_``), which its 0.3 um rule had unrouted.
+
+More passes per round
+~~~~~~~~~~~~~~~~~~~~~
+
+Two probes ran the stage's route from run 31's files with 21 passes in
+place of 7 (7 threads each, in sessions of their own, outside the build
+folder). From round 2's DEF the counts were those of the stage through
+the seventh pass (2,288 to 18) and then 17, 17, 12, 12, 11, 11 when the
+probe was stopped. Round 1 from the ECO's DEF gave::
+
+    7975. 836. 514. 74. 22. 17. 17. 5. 5. 3. 3. 2. 2. 2. 2. 2. 2. 2. 2. 2. 2.
+    eco: round 1 left 2 router violations, naming 3 signal nets
+
+The two left are an M7 spacing between ``_37673_`` and the gated clock
+root ``clknet_0__48534_`` at (340.19, 159.61), beside the VDD M7 strap,
+and an M3 spacing between VSS and the port net ``net12824`` at (250.02,
+178.71), whose driver ``place12824`` stands under the supply column at
+x = 249.95 um. So the router's later passes, which the stage cut off,
+remove most of what a round leaves, and rerouting neighbours is only
+needed for the last few. Each round now runs 21 passes (commit 72d2883).
+
+First ECO round, 21 passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds-top`` on commit 72d2883 ran the first ECO round's route
+again (8 threads). Its first round gave the probe's counts to the last
+pass (2 violations, naming 3 nets); the second, in a new session, routed
+those 3 nets and 12 nets within 0.3 um of the violations and ended
+clean::
+
+    eco: round 2, 67176 nets held with their wires (1424451 shapes), 15 nets to route
+    [INFO DRT-0199]   Number of violations = 188 ... 35, 20, 14, 13, 13, 0
+    eco: round 2 left 0 router violations, naming 0 signal nets
 

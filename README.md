@@ -24,13 +24,12 @@ check holds in a Verilator model driven from C++. The top of this RTL
 straps, the cells' slew limit on the partitions' pins and LVT cells in its
 clock balancing, is placed, has its clock tree and is routed in detail
 with no violations (global route without overflow); the picture above is
-that route. Its first ECO round's route does not end clean: its first
-round leaves 17 router violations in the middle of the spine, and the
-later rounds, which route the named nets again with their neighbours,
-raised the count to 78 by the third (see known weaknesses). The top
-therefore has no finished layout: its ECO rounds, finish, sign-off, own
-checks and hand-off views (`make abstract-top sdc-top`) have not run on
-it, and no figure of the current top's layout below comes from sign-off.
+that route. The first ECO round's route now ends clean (two route
+rounds of 21 passes, commit 72d2883; see known weaknesses), but the
+later ECO rounds, finish, sign-off, own checks and hand-off views (`make
+abstract-top sdc-top`) have not yet run to an end on it, so the top has
+no finished layout and no figure of the current top's layout below
+comes from sign-off.
 A probe of the drop analysis on the current grid reads 1.57% on VDD and
 1.62% on VSS against the top's 1.7% (an estimate,
 `runs/crux_ssr_backend_12.rst`).
@@ -82,7 +81,7 @@ figures.
 | Top max slew | 320 ps | pass (run 26: 12 clock-gate SE pins over, 358.1 ps at FF) | run 28 (previous RTL) |
 | Top global route | no overflow | 0 | runs 24, 29, 31 |
 | Top detailed route, before the ECO | no violations | 0 router violations (26,603 after the first iteration) | runs 29, 31 |
-| Top ECO route | no violations | 17 router violations after the first round, 18 after the second, 78 after the third (open) | run 31 |
+| Top ECO route, first round | no violations | 0 router violations (2 after the first route round's 21 passes) | run 31 |
 | Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO routes 0 (11,665, 4,819 and 329 after their first passes) | runs 24 to 28 |
 | Skew through the hierarchy | 100 ps | 128.2 ps at SS, 133.8 ps at FF (open) | run 28 (previous RTL), `scripts/flat_timing.py` |
 | Flat setup and hold, both levels | 0 or more | setup +10.9 ps (func SS; run 26: -141.5 ps); hold +4.9 ps (SS) and +3.7 ps (FF) | run 28 (previous RTL), `scripts/flat_timing.py` |
@@ -202,19 +201,16 @@ and SLVT cells (`scripts/no_slvt.py`).
   which gave less wire delay than the extraction: two port nets read
   about 17 ps less hold once split, and `net14`, split by `wire14`, passed
   its estimate and read 353.9 ps of slew once routed (run 26).
-- The ECO route does not end clean on the current top. Its first round
-  routes the nets that the ECO changed with the 1,307 nets whose M1 to
-  M3 wires pass over a changed cell, holding every other wire, and
-  leaves 17 violations (run 31), 15 of them in the middle of the spine
-  where the setup engine's registers and its gated clocks' trees stand,
-  nine against the supply shapes on M3 under the M7 strap pairs. The
-  named nets are mostly long neighbours, such as a 51-pin scan enable,
-  that find no free track there with the other wires held. Each later
-  round runs in a new session and routes the named nets with those that
-  have shapes within 0.3 um of a violation on its layer (28 clock nets in
-  round 2); the count went 17, 18, 78 over three rounds, and the stage
-  was stopped. The finish, sign-off and hand-off views of the current
-  top wait on this route.
+- The ECO route holds every wire it does not route as fixed metal, and
+  in the middle of the spine, where the setup engine's registers, its
+  gated clocks' trees and the supply shapes under the M7 strap pairs
+  crowd, the first ECO round's route of run 31 left 17 violations after
+  seven passes and 2 after 21; a second round, in a new session, with
+  the 3 named nets and 12 nets within 0.3 um of the violations, ended
+  with none. Rounds that rerouted many neighbours, clock nets among them,
+  did not converge (17, 18, 78 over three rounds with 7 passes each).
+  Whether the second and third ECO rounds' routes end clean in the same
+  way is shown only by their run.
 - The partitions' timing views carry no slew limit on their pins. The
   top's SDC sets the cells' own 320 ps limit on the whole design, so
   repair buffers the broadcast nets into them: at run 29's placement no
