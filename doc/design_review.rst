@@ -76,9 +76,9 @@ Bench results are from ``signoff run --only bench`` and ``scripts/run_bench.sh``
 with all twelve runs passing. Model results are from ``make model``.
 The top's layout figures are those of run 28, the last top with a
 finished layout and a sign-off, built from the previous register port
-(commit 36bf23e); the current RTL's top (run 31) is routed, but its ECO
-rounds have not run to an end, so it has no finished layout yet
-(``runs/crux_ssr_backend_13.rst``).
+(commit 36bf23e); the current RTL's top (run 31) is finished, but the
+full sign-off has not run on it, and only some of sign-off's checks and
+the own checks have (``runs/crux_ssr_backend_13.rst``).
 
 ====  ================================================================================
 ID    Status

@@ -177,3 +177,98 @@ clean::
     [INFO DRT-0199]   Number of violations = 188 ... 35, 20, 14, 13, 13, 0
     eco: round 2 left 0 router violations, naming 0 signal nets
 
+ECO rounds and finish
+~~~~~~~~~~~~~~~~~~~~~
+
+The same ``make gds-top`` went on through the other rounds, the finish
+and the GDS. The figures are the flow's own reports on each round's
+extraction (setup at SS, hold as the flow reads it):
+
+==========  =====================================================  ============================  ========  =========
+Stage       Changes                                                Route                         Setup     Hold
+==========  =====================================================  ============================  ========  =========
+eco         4 leaf drivers sized, 35 slew buffers, 4 hold buffers  2 rounds, 0 left (2,280 s)    +5.9 ps   +2.1 ps
+eco2        7 slew buffers, 1 setup buffer, 3 hold pads            2 rounds, 0 left (1,213 s)    +7.6 ps   +6.7 ps
+eco3        1 buffer moved to its loads (44.7 um, 361.8 ps slew)   1 round, 0 left (277 s)       +7.6 ps   +6.7 ps
+finish      fill, final netlist and extraction (136 s)             --                            +7.6 ps   +6.7 ps
+==========  =====================================================  ============================  ========  =========
+
+The second round's route went from 1,601 violations after its first pass
+to 2 after its 21st, naming 2 nets, and its second route round (14
+nets) ended clean; the third round's 28 nets routed clean in six
+passes. The finished top holds 72,417 cells (10,887.5 um2 without the
+macros), and the GDS (27 s) merges the partition's.
+
+Checks on the finished top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full sign-off (about 1 h 45 min on the previous top) did not run on
+this layout. Instead, beside the own checks, ``signoff run
+signoff/crux_ssr.toml --only
+slack,clocks,electrical,routing,drc,lvs,equiv,placement,macros,grid -j 8
+--out build/signoff/partial_crux_ssr`` ran, which is no sign-off
+(SIGNOFF PARTIAL at best) and leaves out among others the ir, power,
+gatesim, rtl and function checks. What it printed::
+
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  lvs          7 of 7 items passed, 1368 s
+    PASS  electrical   13 of 13 items passed, 1728 s
+    PASS  slack        36 of 36 items passed, 1729 s
+    PASS  grid         7 of 7 items passed, 2037 s
+    PASS  placement    4 of 4 items passed, 2397 s
+    PASS  macros       7 of 7 items passed, 2407 s
+    FAIL  clocks       13 of 16 items passed, 2834 s
+            fail port_skew/func/SS/core_clk: 0.062286 ns (at most 0.0588), u_ingress.hold_radius[10]$_DFF_P_/CLK at 0.8353, mean 0.773; 53 of 3637 port registers over
+            fail slew/func/TT: 86.816 ps (at most 60), u_drain_seq.bands_drained[0]$_SDFFE_PN0P_/CLK; 11 of 14673 pins over
+            fail slew/shift/TT: 86.816 ps (at most 60), u_drain_seq.bands_drained[0]$_SDFFE_PN0P_/CLK; 11 of 14673 pins over
+    PASS  drc          3 of 3 items passed, 3075 s
+    PASS  routing      6 of 6 items passed, 3312 s
+    SIGNOFF FAIL crux_ssr (not signed off): 9 passed; failed: clocks; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, frozen, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The clock-pin slew misses are the leaf nets that the first ECO round's
+sizing could not bring under 60 ps at SS (see the route's probes in
+``runs/crux_ssr_backend_12.rst``); the port skew miss has not been
+analysed. Both stand in ``signoff/pending`` now.
+
+Its slack reports give, for the func mode, setup +20.0 ps at SS (port
+``surfel_data[7]`` to ``u_ingress.hold_position[7]``), +190.6 ps at TT
+and +288.1 ps at FF, and hold +14.1 ps at SS, +14.0 ps at TT and +6.7 ps
+at FF (``u_setup.tag[2][4]`` to ``u_setup.tag[3][4]``). Sign-off times
+the partitions by their Liberty views.
+
+The own checks on the finished top:
+
+=========================================  ==========================================  ======
+Check                                      Figure                                      Result
+=========================================  ==========================================  ======
+``scripts/check_floorplan.py`` (top)       8 partitions, spine utilization 14.3%       PASS
+``scripts/gating_ratio.py`` (whole die)    99.6%                                       PASS
+``scripts/flat_timing.py``                 setup +1.6 ps (SS); hold +12.7 ps (SS),     FAIL
+                                           -2.3 ps (FF); skew 142.1 ps (SS),
+                                           110.5 ps (FF)
+``scripts/scan_shift.py crux_ssr``         68 of 68 chains shift                       PASS
+``scripts/idle_power.py crux_ssr``         1.4723 of 10.3202 mW, 14.27%                PASS
+``scripts/idle_power.py die``              1.7464 of 23.4045 mW, 7.46%                 PASS
+``scripts/no_slvt.py``                     24 netlists and databases, none             PASS
+=========================================  ==========================================  ======
+
+``scripts/ir_sum.py`` needs the top's sign-off report and did not run.
+Flat timing took 905 s for its four runs. Its hold misses are six
+endpoints at FF in both modes, -10.0 ps in all, the worst
+``u_tile_3/u_ingress.data[124]`` (D), a partition input register fed
+from the top; the flow's report, with the partitions' views, read
++6.7 ps. Skew::
+
+    func slow   skew registers  142.1 ps over 64656 pins (late arrivals), earliest u_ingress.entry[0][145]$_DFF_P_/CLK 785.0, latest u_tile_2/u_eval.wr_attr[42]$_DFF_P_/CLK 927.0  FAIL
+    func fast   skew registers  110.5 ps over 64656 pins (late arrivals), earliest u_drain_merge.g_stage[2].u_stage.data_q[133]$_DFF_P_/CLK 460.5, latest u_tile_0/u_eval.wr_attr[42]$_DFF_P_/CLK 571.0  FAIL
+
+``make abstract-top sdc-top`` wrote the top's LEF, its Liberty at the
+three corners (55 to 76 s each) and the func and shift SDC (120 s and
+103 s) from the finished database.
+
+Not run
+-------
+
+The top's full recorded sign-off, and with it the ir check on the new
+grid, the power, gatesim and rtl checks and ``scripts/ir_sum.py``, has
+not run on run 31. The flat hold misses have not been analysed.

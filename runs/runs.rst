@@ -65,6 +65,7 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 31    crux_ssr    det. route   -1.6      -1.6      -26.0      0          72,281    0     10,868       ``crux_ssr_backend_13.rst``
 31    crux_ssr    ECO route    --        --        --         --         --        78    --           ``crux_ssr_backend_13.rst``
 31    crux_ssr    ECO route    --        --        --         --         --        0     --           ``crux_ssr_backend_13.rst``
+31    crux_ssr    finish       +7.6      0         +6.7       --         72,417    0     10,888       ``crux_ssr_backend_13.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -160,7 +161,9 @@ round, where it was stopped. Run 31 rebuilt both levels from a clean build folde
 is its recorded sign-off, the top's detailed route equals run 29's, and
 its first ECO route row gives the router's count after the third round
 of 7 passes, where the stage was stopped, and the second the count after
-two rounds of 21 passes (commit 72d2883).
+two rounds of 21 passes (commit 72d2883). Its finish row is the flow's
+own report after the three ECO rounds; the top's full sign-off has not
+run on it.
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.

@@ -24,14 +24,19 @@ check holds in a Verilator model driven from C++. The top of this RTL
 straps, the cells' slew limit on the partitions' pins and LVT cells in its
 clock balancing, is placed, has its clock tree and is routed in detail
 with no violations (global route without overflow); the picture above is
-that route. The first ECO round's route now ends clean (two route
-rounds of 21 passes, commit 72d2883; see known weaknesses), but the
-later ECO rounds, finish, sign-off, own checks and hand-off views (`make
-abstract-top sdc-top`) have not yet run to an end on it, so the top has
-no finished layout and no figure of the current top's layout below
-comes from sign-off.
-A probe of the drop analysis on the current grid reads 1.57% on VDD and
-1.62% on VSS against the top's 1.7% (an estimate,
+that route. Its three ECO rounds route clean (commit 72d2883) and the
+top is finished, with its hand-off views (`make abstract-top sdc-top`)
+built from the final database, but the full sign-off (about 1 h 45 min)
+has not run on it yet. Sign-off's checks run alone on it (`--only`, no sign-off)
+pass for slack (setup +20.0 ps at SS, hold +6.7 ps at FF), electrical,
+LVS, DRC, routing, equivalence, grid, placement and macros, and fail for
+clocks (clock-pin slew 86.8 ps at TT against 60, port skew 62.3 ps against
+58.8); the ir, power, gatesim, rtl and function checks have not
+run on it. Flat timing through both levels passes setup (+1.6 ps at SS)
+and fails hold at FF by 2.3 ps on six endpoints, and the skew through
+the hierarchy is 142.1 ps at SS and 110.5 ps at FF against 100. A probe
+of the drop analysis on the current grid reads 1.57% on VDD and 1.62%
+on VSS against the top's 1.7% (an estimate,
 `runs/crux_ssr_backend_12.rst`).
 
 The last top with a sign-off is run 28, the layout of the previous
@@ -68,26 +73,26 @@ figures.
 | Partition rtl proof | pass | pass | runs 24, 29, 31 |
 | Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | runs 24, 29, 31, `scripts/idle_power.py` |
 | Flops behind clock gates, partition | 90% | 95.6% | runs 24, 29, 31, `scripts/gating_ratio.py` |
-| Flops behind clock gates, whole design | 90% | 99.6% | run 24, `scripts/gating_ratio.py` |
+| Flops behind clock gates, whole design | 90% | 99.6% | runs 24, 31, `scripts/gating_ratio.py` |
 | Partition scan shift | 8 chains | 8 of 8 shift | runs 24, 29, 31, `scripts/scan_shift.py` |
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
 | Coverage, top lines/branches | -- | 100% / 100% | CI |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
-| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | pass; setup +7.4 ps at SS; hold +5.0 ps at SS, +11.2 ps at TT, +5.2 ps at FF | run 28 (previous RTL) |
+| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | pass; setup +20.0 ps at SS; hold +14.1 ps at SS, +14.0 ps at TT, +6.7 ps at FF | run 31, sign-off's slack check alone (`--only`) |
 | Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 28 (previous RTL) |
 | Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 28 (previous RTL), `scripts/ir_sum.py` |
-| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 28 (previous RTL) |
-| Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | pass (run 24 without ECO: 61.0 ps and 69.6 ps) | run 28 (previous RTL) |
-| Top max slew | 320 ps | pass (run 26: 12 clock-gate SE pins over, 358.1 ps at FF) | run 28 (previous RTL) |
+| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 28 (previous RTL); DRC, LVS, routing and equivalence clean in run 31 (`--only`) |
+| Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | 86.8 ps (11 pins over) and 62.3 ps (53 port registers over) (open) | run 31, sign-off's clocks check alone (`--only`) |
+| Top max slew, capacitance | Liberty's and 320 ps | pass | run 31, sign-off's electrical check alone (`--only`) |
 | Top global route | no overflow | 0 | runs 24, 29, 31 |
 | Top detailed route, before the ECO | no violations | 0 router violations (26,603 after the first iteration) | runs 29, 31 |
-| Top ECO route, first round | no violations | 0 router violations (2 after the first route round's 21 passes) | run 31 |
+| Top ECO routes | no violations | 0 router violations in each of the three rounds (2, 2 and 0 after their first route round's passes) | run 31 |
 | Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO routes 0 (11,665, 4,819 and 329 after their first passes) | runs 24 to 28 |
-| Skew through the hierarchy | 100 ps | 128.2 ps at SS, 133.8 ps at FF (open) | run 28 (previous RTL), `scripts/flat_timing.py` |
-| Flat setup and hold, both levels | 0 or more | setup +10.9 ps (func SS; run 26: -141.5 ps); hold +4.9 ps (SS) and +3.7 ps (FF) | run 28 (previous RTL), `scripts/flat_timing.py` |
-| Top and die idle standard-cell power | 15% of full load | top 12.92%, die 6.82% | run 28 (previous RTL), `scripts/idle_power.py` |
-| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 28 (previous RTL), `scripts/scan_shift.py` |
-| No SLVT instance | none | none in the 24 netlists and databases built | run 28 (previous RTL), `scripts/no_slvt.py` |
+| Skew through the hierarchy | 100 ps | 142.1 ps at SS, 110.5 ps at FF (open) | run 31, `scripts/flat_timing.py` |
+| Flat setup and hold, both levels | 0 or more | setup +1.6 ps (SS); hold +12.7 ps (SS), -2.3 ps (FF, 6 endpoints, open) | run 31, `scripts/flat_timing.py` |
+| Top and die idle standard-cell power | 15% of full load | top 14.27%, die 7.46% | run 31, `scripts/idle_power.py` |
+| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 31, `scripts/scan_shift.py` |
+| No SLVT instance | none | none in the 24 netlists and databases built | run 31, `scripts/no_slvt.py` |
 | Partition cells | 24,000 estimate, 48,000 ceiling | 50,464 synthesized, 45,369 logic | run 22 |
 | Top's own cells | 18,000 estimate, 36,000 ceiling | 54,950 synthesized (run 29); 50,020 logic (run 15) | runs 15, 29 |
 
@@ -209,8 +214,10 @@ and SLVT cells (`scripts/no_slvt.py`).
   the 3 named nets and 12 nets within 0.3 um of the violations, ended
   with none. Rounds that rerouted many neighbours, clock nets among them,
   did not converge (17, 18, 78 over three rounds with 7 passes each).
-  Whether the second and third ECO rounds' routes end clean in the same
-  way is shown only by their run.
+  The second ECO round's route also needed a second route round (2
+  violations left after 21 passes), and the third's ended clean in its
+  first. A later ECO that leaves violations in such an area may need
+  more.
 - The partitions' timing views carry no slew limit on their pins. The
   top's SDC sets the cells' own 320 ps limit on the whole design, so
   repair buffers the broadcast nets into them: at run 29's placement no
@@ -233,8 +240,9 @@ and SLVT cells (`scripts/no_slvt.py`).
   83.9 ps), 16 of them on two leaf nets that the latency balancing's last
   buffer (BUFx8, RVT) drives with 16 registers each. The first ECO round
   sizes such buffers; two of them reach BUFx24 with their pins still at
-  68.1 and 76.0 ps at SS, so on those nets the wire sets the slew, and
-  whether they pass at TT is not known until sign-off.
+  68.1 and 76.0 ps at SS, so on those nets the wire sets the slew. On the
+  finished top (run 31) sign-off's clocks check reads 11 pins over 60 ps
+  at TT, up to 86.8 ps at `u_drain_seq.bands_drained[0]`.
 - The register port's handshake registers have no reset, so they start
   idle only if `reg_req` is low through the first reset after power-up
   (interface section 5). The four-state reset check holds it low, and no
@@ -260,10 +268,9 @@ and SLVT cells (`scripts/no_slvt.py`).
 
 ## ECO rounds
 
-The top is built to finish after three ECO rounds on its routed database
+The top finishes after three ECO rounds on its routed database
 (`make eco-top` to `make eco3-route-top`, `flow/stages/eco.tcl` and
-`flow/crux_ssr/eco.tcl`); the first round's route does not yet end clean
-(known weaknesses). The named changes that runs 25 to 28 made on
+`flow/crux_ssr/eco.tcl`). The named changes that runs 25 to 28 made on
 run 24's layout, two register clock pins moved to other leaves and two
 repeaters on `u_broadcast.splat_data[885]`, are not part of the build for
 run 29's layout. They stay in `flow/trials/eco_run28/named.tcl` and run
