@@ -81,7 +81,7 @@ signoff-tile: gds-tile
 TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/lib/scan.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
 TOP_SIGNOFF        := build/signoff/crux_ssr
 
-.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top finish-top gds-top \
+.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top eco4-top eco4-route-top finish-top gds-top \
         abstract-top sdc-top signoff-top
 
 cts-top: place-top
@@ -163,15 +163,33 @@ eco3-route-top: eco3-top
 	  --outputs $(TOP)/eco3.odb $(TOP)/eco3.spef $(TOP)/eco3.figures \
 	  -- env ECO_STAGE=eco3 $(OPENROAD) flow/stages/eco_route.tcl
 
+# A fourth round makes the repairs that only sign-off's reports and the flat
+# timing through the partitions show, each named with its reason in
+# flow/crux_ssr/eco_targets.tcl (flow/stages/eco_targets.tcl). It reads the
+# procedures of flow/stages/eco.tcl, which is therefore one of its inputs.
+eco4-top: eco3-route-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco4 --time-limit 3600 \
+	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/lib/wires.tcl flow/stages/eco.tcl flow/crux_ssr/eco.tcl \
+	    flow/stages/eco_targets.tcl flow/crux_ssr/eco_targets.tcl $(TOP_BACKEND) $(TOP)/eco3.odb $(TOP)/eco3.spef \
+	  --outputs $(TOP)/eco4_edit.odb $(TOP)/eco4_edit.def $(TOP)/eco4_nets.txt \
+	  -- env ECO_SOURCE=eco3 ECO_STAGE=eco4 $(OPENROAD) flow/stages/eco_targets.tcl
+
+eco4-route-top: eco4-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco4_route --time-limit 9000 \
+	  --inputs $(OR_LIB) flow/lib/wires.tcl flow/stages/eco_route.tcl $(TOP_BACKEND) \
+	    $(TOP)/eco4_edit.def $(TOP)/eco4_nets.txt \
+	  --outputs $(TOP)/eco4.odb $(TOP)/eco4.spef $(TOP)/eco4.figures \
+	  -- env ECO_STAGE=eco4 $(OPENROAD) flow/stages/eco_route.tcl
+
 # The top finishes from the last ECO round. Run 24's first ECO layout had
 # one short at sign-off's lvs check, since the route's held copies left out
 # the router's patch rectangles (runs/crux_ssr_backend_08.rst); the copies
 # now include them (flow/lib/wires.tcl).
-finish-top: eco3-route-top
+finish-top: eco4-route-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) finish --time-limit 3600 \
-	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco3.odb \
+	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco4.odb \
 	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  -- env FINISH_SOURCE=eco3 $(OPENROAD) flow/stages/finish.tcl
+	  -- env FINISH_SOURCE=eco4 $(OPENROAD) flow/stages/finish.tcl
 
 gds-top: finish-top gds-tile
 	LEVEL=crux_ssr $(STAGE) $(TOP) gds --time-limit 3600 \
