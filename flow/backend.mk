@@ -81,8 +81,8 @@ signoff-tile: gds-tile
 TOP_BACKEND        := $(TOP_PHYSICAL) flow/lib/clock.tcl flow/lib/scan.tcl flow/crux_ssr/clock.tcl $(TILE_VIEWS)
 TOP_SIGNOFF        := build/signoff/crux_ssr
 
-.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top eco4-top eco4-route-top finish-top gds-top \
-        abstract-top sdc-top signoff-top
+.PHONY: cts-top estimate-top groute-top route-top eco-top eco-route-top eco2-top eco2-route-top eco3-top eco3-route-top eco4-top eco4-route-top eco5-top eco5-route-top finish-top gds-top \
+        picture-top abstract-top sdc-top signoff-top
 
 cts-top: place-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) cts --time-limit 5400 \
@@ -181,15 +181,34 @@ eco4-route-top: eco4-top
 	  --outputs $(TOP)/eco4.odb $(TOP)/eco4.spef $(TOP)/eco4.figures \
 	  -- env ECO_STAGE=eco4 $(OPENROAD) flow/stages/eco_route.tcl
 
+# A fifth round, targeted as the third, pads the hold endpoints that the
+# fourth round's routed extraction reads under half the margin: after the
+# fourth round's route the flow read -0.4 ps of hold at FF on the scan path
+# from u_drain_seq.drain_active[5] to u_broadcast.credits[14], across a
+# leaf that the round split behind a repeater.
+eco5-top: eco4-route-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco5 --time-limit 3600 \
+	  --inputs $(OR_LIB) flow/lib/checks.tcl flow/lib/wires.tcl flow/stages/eco.tcl flow/crux_ssr/eco.tcl $(TOP_BACKEND) \
+	    $(TOP)/eco4.odb $(TOP)/eco4.spef \
+	  --outputs $(TOP)/eco5_edit.odb $(TOP)/eco5_edit.def $(TOP)/eco5_nets.txt \
+	  -- env ECO_SOURCE=eco4 ECO_STAGE=eco5 $(OPENROAD) flow/stages/eco.tcl
+
+eco5-route-top: eco5-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) eco5_route --time-limit 9000 \
+	  --inputs $(OR_LIB) flow/lib/wires.tcl flow/stages/eco_route.tcl $(TOP_BACKEND) \
+	    $(TOP)/eco5_edit.def $(TOP)/eco5_nets.txt \
+	  --outputs $(TOP)/eco5.odb $(TOP)/eco5.spef $(TOP)/eco5.figures \
+	  -- env ECO_STAGE=eco5 $(OPENROAD) flow/stages/eco_route.tcl
+
 # The top finishes from the last ECO round. Run 24's first ECO layout had
 # one short at sign-off's lvs check, since the route's held copies left out
 # the router's patch rectangles (runs/crux_ssr_backend_08.rst); the copies
 # now include them (flow/lib/wires.tcl).
-finish-top: eco4-route-top
+finish-top: eco5-route-top
 	LEVEL=crux_ssr $(STAGE) $(TOP) finish --time-limit 3600 \
-	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco4.odb \
+	  --inputs $(OR_LIB) flow/stages/finish.tcl $(TOP_BACKEND) $(TOP)/eco5.odb \
 	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef \
-	  -- env FINISH_SOURCE=eco4 $(OPENROAD) flow/stages/finish.tcl
+	  -- env FINISH_SOURCE=eco5 $(OPENROAD) flow/stages/finish.tcl
 
 gds-top: finish-top gds-tile
 	LEVEL=crux_ssr $(STAGE) $(TOP) gds --time-limit 3600 \
@@ -197,6 +216,13 @@ gds-top: finish-top gds-tile
 	  --outputs $(TOP)/final.gds \
 	  -- $(PYTHON_EXE) flow/stages/gds.py --kit $(KIT) --def $(TOP)/final.def \
 	    --block $(TILE)/crux_tile.lef $(TILE)/final.gds --top crux_ssr --out $(TOP)/final.gds
+
+# A picture of the finished top, after every ECO round
+picture-top: finish-top
+	LEVEL=crux_ssr $(STAGE) $(TOP) picture --time-limit 1800 \
+	  --inputs $(OR_LIB) flow/stages/picture.tcl $(TOP)/final.odb \
+	  --outputs $(TOP)/final.png \
+	  -- $(OPENROAD) flow/stages/picture.tcl
 
 TOP_CORNERS        := slow typical fast
 
