@@ -16,6 +16,17 @@
 # for the reroute.
 set eco(leaf_split_slew) 55.0
 
+# Leaves split in cascade rather than in parallel. Split in parallel, the
+# far half of clknet_3_0_0__48534_ lost the long wire's delay and came 30
+# ps early in the flow's timing, and u_setup.g_value[7]'s register, which
+# it captures, read -12.2 ps of setup. Split in cascade, the other leaves
+# kept their near halves on the wire out to the repeater: sign-off read
+# 68.1 ps at TT on u_broadcast.credits[17] and 64.6 ps on
+# u_drain_seq.bands_drained[0], and the far half of clock_delay_net_12516771
+# came 33 ps late, which put u_ingress.second_valid_q 75.7 ps after the port
+# registers' mean (run 32's first layout, sign-off's clocks check alone).
+set eco(leaf_cascade) {clknet_3_0_0__48534_}
+
 # Clock path trims: sign-off's clocks check read the port registers of
 # core_clk at SS with 62.3 ps of skew against 58.8: 53 registers over, all
 # u_ingress.hold_* (the input holding registers of the surfel port), 0.1 to

@@ -8,7 +8,7 @@
 # the level in flow/$level/eco_targets.tcl with its reason:
 #
 #   1. clock leaves whose register clock pins exceed the level's clock slew
-#      are split in two, the far half behind a copy of the leaf's driver;
+#      are split in two, each half behind a driver of its own;
 #   2. cells of a clock path take the sizes that the level gives, to move
 #      the arrival of the registers below them;
 #   3. hold pads on the data paths into registers whose setup slack the
@@ -111,14 +111,16 @@ proc slow_leaves {limit} {
   return [dict values $leaves]
 }
 
-# The sinks are ordered along the longer side of their bounding box and the
-# half farther from the driver moves behind a repeater of the driver's
-# master, which the leaf net drives and which stands at that half's centre.
-# Their late arrival then keeps the part of the long wire's delay that the
-# repeater replaces: in a trial of this round on run 31 with the repeater
-# driven in parallel with the driver instead, the far halves came up to
-# 30 ps early, and u_setup.g_value[7]'s register, which one of them
-# captures, read -12.2 ps of setup.
+# The sinks are ordered along the longer side of their bounding box and
+# split in two halves. Split in parallel, the half farther from the driver
+# moves behind a copy of the driver on the driver's input net, placed clear
+# of clock wires at that half's centre, and the driver moves to the centre
+# of the half it keeps, so that no wire of the leaf runs its old length. A
+# leaf that the level names in eco(leaf_cascade) is split in cascade
+# instead: the repeater hangs on the leaf net itself and the driver stays,
+# so the far half keeps the part of the long wire's delay that the repeater
+# replaces. The split returns each new or moved driver with its half's
+# mean late arrival before the split.
 proc split_leaf {net index} {
   set driver ""
   set sinks {}
@@ -169,11 +171,17 @@ proc split_leaf {net index} {
     set far $high
     set near $low
   }
-  set far_pins {}
-  foreach iterm $far {
-    lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set targets {}
+  foreach half [list $far $near] {
+    set pins {}
+    foreach iterm $half {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    lappend targets [mean_arrival $pins]
   }
-  set target [mean_arrival $far_pins]
+  lassign $targets far_target near_target
+  set cascade [expr {[$net getName] in $::eco(leaf_cascade)}]
+  set input [[$inst findITerm A] getNet]
   set block [block]
   set copy [odb::dbInst_create $block [$inst getMaster] ${::eco_stage}_leaf_$index]
   set leaf [odb::dbNet_create $block ${::eco_stage}_leaf_net_$index]
@@ -183,11 +191,21 @@ proc split_leaf {net index} {
     $iterm disconnect
     $iterm connect $leaf
   }
-  [$copy findITerm A] connect $net
+  if {$cascade} {
+    [$copy findITerm A] connect $net
+  } else {
+    [$copy findITerm A] connect $input
+  }
   set copy_off [place_clear $copy {*}[centre_of $far]]
-  puts [format "eco targets: leaf %s (%s, %d sinks): %d sinks behind repeater %s, %.1f um from their centre" \
-    [$net getName] $master [llength $sinks] [llength $far] [$copy getName] $copy_off]
-  return [list $copy $target]
+  if {$cascade} {
+    puts [format "eco targets: leaf %s (%s, %d sinks): %d sinks behind repeater %s in cascade, %.1f um from their centre" \
+      [$net getName] $master [llength $sinks] [llength $far] [$copy getName] $copy_off]
+    return [list [list $copy $far_target]]
+  }
+  set driver_off [place_clear $inst {*}[centre_of $near]]
+  puts [format "eco targets: leaf %s (%s, %d sinks): %d sinks behind %s in parallel, %.1f um from their centre; %s %.1f um from its half's centre" \
+    [$net getName] $master [llength $sinks] [llength $far] [$copy getName] $copy_off [$inst getName] $driver_off]
+  return [list [list $copy $far_target] [list $inst $near_target]]
 }
 
 proc sink_pins {inst} {
@@ -203,9 +221,9 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The repeater then takes the size whose registers' mean late arrival lies
-# nearest their mean before the split, among the sizes that keep their
-# clock pins within the slew.
+# Each new or moved driver then takes the size whose registers' mean late
+# arrival lies nearest their mean before the split, among the sizes that
+# keep their clock pins within the slew.
 proc size_leaf_driver {inst target limit} {
   global eco
   set name [$inst getName]
@@ -246,10 +264,10 @@ puts "eco targets: [llength $leaves] clock leaves over $eco(leaf_split_slew) ps 
 set index 0
 set splits {}
 foreach net $leaves {
-  set split [split_leaf $net $index]
-  if {[llength $split]} {
+  set drivers [split_leaf $net $index]
+  if {[llength $drivers]} {
     lappend split_nets $net [[block] findNet ${eco_stage}_leaf_net_$index]
-    lappend splits $split
+    lappend splits {*}$drivers
     incr index
   }
 }
