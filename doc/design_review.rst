@@ -74,11 +74,9 @@ R12   low       The splat record grew from the planned 230 bits  The spine heigh
 The status of each covering test or run on the current RTL is given below.
 Bench results are from ``signoff run --only bench`` and ``scripts/run_bench.sh``
 with all twelve runs passing. Model results are from ``make model``.
-The top's layout figures are those of run 28, the last top with a
-finished layout and a sign-off, built from the previous register port
-(commit 36bf23e); the current RTL's top (run 31) is finished, but the
-full sign-off has not run on it, and only some of sign-off's checks and
-the own checks have (``runs/crux_ssr_backend_13.rst``).
+The top's layout figures are those of run 32, the finished top of the
+current RTL, and its full recorded sign-off (SIGNOFF FAIL on the clocks
+check alone, ``runs/crux_ssr_backend_14.rst``).
 
 ====  ================================================================================
 ID    Status
@@ -90,27 +88,29 @@ R3    ``idle_tiles``, ``core_reset`` and ``both_resets`` pass with the assertion
 R4    ``backpressure`` passes with the assertion on; ``tile_messages`` fails on
       unpadded pull paths and passes as specified
 R5    the partition's ir check passes at 0.26% of its 0.8% share (run 24). The top's
-      ir check is open at 2.50% on VDD and 2.41% on VSS against its 1.7% share,
-      and so is the sum of both levels (``scripts/ir_sum.py``) at 2.76% on VDD and
-      2.67% on VSS against 2.5% (both run 28)
+      ir check passes at 1.63% on VDD and 1.62% on VSS against its 1.7% share, and
+      so does the sum of both levels (``scripts/ir_sum.py``) at 1.890% on VDD and
+      1.885% on VSS against 2.5% (run 32)
 R6    ``first_band`` passes. Sign-off's gatesim check, which runs the bench on the
       synthesized and final netlists from three random starts and from all ones,
-      passes on the partition (run 24) and on the top (run 28)
+      passes on the partition (run 24) and on the top (run 32)
 R7    the scan shift simulation passes on all eight chains of the partition (run 24)
-      and on all 68 of the top's final netlist (run 28); the floorplan check fails on
+      and on all 68 of the top's final netlist (run 32); the floorplan check fails on
       its case with a tied test enable
 R8    the top's global route has no overflow with the spine at 90.72 um and the scan
       chains ordered by location, and its detailed route ends with no violations
-      (run 24). The routes of the ECO rounds also end clean (runs 25, 26 and 28),
-      and sign-off's routing and DRC checks pass on the finished layout (run 28)
+      (runs 29 and 31). The routes of the five ECO rounds also end clean (runs 31
+      and 32), and sign-off's routing and DRC checks pass on the finished layout
+      (run 32)
 R9    the top's ir check loads each partition with the power of the partition's own
-      sign-off run (42.70 mW, run 24) and is open at 2.50% on VDD and 2.41% on VSS
-      against 1.7% (run 28). The report's total, 351.1 mW, is the eight partitions'
-      8 x 42.70 mW, which count their memories, and 9.5 mW of the top's own cells
+      sign-off run (42.70 mW, run 24) and passes at 1.63% on VDD and 1.62% on VSS
+      against 1.7% (run 32). The report's total, 351.4 mW, is the eight partitions'
+      8 x 42.70 mW, which count their memories, and 9.8 mW of the top's own cells
 R10   ``done_stale`` passes; ``tile_messages`` fails on a done held to the drain's end
 R11   ``beats`` passes, including a core reset between the two beats
 R12   as R8, with the 277-bit bus: no overflow at global route and a clean
-      detailed route (run 24), and sign-off's routing and DRC checks pass (run 28)
+      detailed route (runs 29 and 31), and sign-off's routing and DRC checks pass
+      (run 32)
 ====  ================================================================================
 
 3 Cases found sound

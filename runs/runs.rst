@@ -66,6 +66,11 @@ Run   Level       Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow   Cells  
 31    crux_ssr    ECO route    --        --        --         --         --        78    --           ``crux_ssr_backend_13.rst``
 31    crux_ssr    ECO route    --        --        --         --         --        0     --           ``crux_ssr_backend_13.rst``
 31    crux_ssr    finish       +7.6      0         +6.7       --         72,417    0     10,888       ``crux_ssr_backend_13.rst``
+32    crux_ssr    finish       +20.6     0         -0.4       --         72,428    0     10,889       ``crux_ssr_backend_14.rst``
+32    crux_ssr    ECO          +16.8     0         +2.3       --         72,428    0     10,890       ``crux_ssr_backend_14.rst``
+32    crux_ssr    ECO          +16.6     0         +5.9       --         72,439    0     10,890       ``crux_ssr_backend_14.rst``
+32    crux_ssr    finish       +18.1     0         +5.9       --         72,439    0     10,890       ``crux_ssr_backend_14.rst``
+32    crux_ssr    sign-off     +18.1     0         +5.9       0          72,439    0     10,705       ``crux_ssr_backend_14.rst``
 ====  ==========  ===========  ========  ========  =========  =========  ========  ====  ===========  ===================================
 
 Runs 7 to 10 are the partition's back end. Run 9's hold is the flow's own
@@ -164,6 +169,15 @@ of 7 passes, where the stage was stopped, and the second the count after
 two rounds of 21 passes (commit 72d2883). Its finish row is the flow's
 own report after the three ECO rounds; the top's full sign-off has not
 run on it.
+
+Run 32 adds two ECO rounds to run 31's routed top, the fourth of named
+repairs (``flow/stages/eco_targets.tcl``) and a fifth, targeted as the
+third, with the finish, GDS and views. Its first finish row is the first
+layout's, with every split leaf in cascade (commit 2a4b9e2), which was
+not signed off; the other rows are the layout of commit c5f1f81: the two
+ECO rows are the flow's own figures on each round's changes, the
+finish row the flow's report on the finished layout, and the sign-off
+row the full recorded run on it (SIGNOFF FAIL on the clocks check alone).
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.

@@ -10,59 +10,38 @@ one 2x2 quad per cycle against four depth banks of two SRAM macros each, and
 drains its pixels through an 8:1 merge onto a 256-bit output. The process is
 ASAP7 with RVT and LVT cells only.
 
-![crux_ssr routed, runs 29 and 31, before the ECO](runs/crux_ssr_29_route.png)
+![crux_ssr finished, run 32](runs/crux_ssr_32_final.png)
 
-**The design is not signed off, and the top of the current RTL has no
-sign-off yet.** Both levels are implemented at 1.176 ns on ASAP7 RVT and
-LVT cells. The partition `crux_tile` passes sign-off (run 31, SIGNOFF PASS
-with setup +24.6 ps and hold +3.7 ps, the layout of runs 24 and 29,
-recorded in `runs/signoff.csv`). The RTL is that of commit be670f4: its
-register port carries each request out exactly once whatever reset comes
-while it is pending (`doc/interface.rst`, section 5), and its write-strobe
-check holds in a Verilator model driven from C++. The top of this RTL
-(run 31, `runs/crux_ssr_backend_13.rst`), with denser M8 and M9 supply
-straps, the cells' slew limit on the partitions' pins and LVT cells in its
-clock balancing, is placed, has its clock tree and is routed in detail
-with no violations (global route without overflow); the picture above is
-that route. Its three ECO rounds route clean (commit 72d2883) and the
-top is finished, with its hand-off views (`make abstract-top sdc-top`)
-built from the final database, but the full sign-off (about 1 h 45 min)
-has not run on it yet. Sign-off's checks run alone on it (`--only`, no sign-off)
-pass for slack (setup +20.0 ps at SS, hold +6.7 ps at FF), electrical,
-LVS, DRC, routing, equivalence, grid, placement and macros, and fail for
-clocks (clock-pin slew 86.8 ps at TT against 60, port skew 62.3 ps against
-58.8); the ir, power, gatesim, rtl and function checks have not
-run on it. Flat timing through both levels passes setup (+1.6 ps at SS)
-and fails hold at FF by 2.3 ps on six endpoints, and the skew through
-the hierarchy is 142.1 ps at SS and 110.5 ps at FF against 100. A probe
-of the drop analysis on the current grid reads 1.57% on VDD and 1.62%
-on VSS against the top's 1.7% (an estimate,
-`runs/crux_ssr_backend_12.rst`).
-
-The last top with a sign-off is run 28, the layout of the previous
-register port (RTL and flow of commit 36bf23e). Sign-off on it was
-SIGNOFF OPEN with 28 passed and only the supply drop open (2.50% on VDD
-and 2.41% on VSS against 1.7%). Flat timing through both levels passed
-setup and hold, but skew through the hierarchy was 128.2 ps at SS and
-133.8 ps at FF against 100, and the IR sum 2.76% against 2.5%. The rows
-marked "run 28" in the table describe that layout, not the current RTL.
-Every open item is listed in `signoff/pending`, and the runs are recorded
-in `runs/`.
+**The design is not signed off.** Both levels are implemented at 1.176 ns
+on ASAP7 RVT and LVT cells, from the RTL of commit be670f4. The
+partition `crux_tile` passes sign-off (run 31, SIGNOFF PASS with setup
++24.6 ps and hold +3.7 ps). The top `crux_ssr` (run 32, the picture
+above, `runs/crux_ssr_backend_14.rst`) is routed, repaired by five ECO
+rounds on its routed database and finished, with its hand-off views
+built from the final database. Its full recorded sign-off ends SIGNOFF
+FAIL with 28 checks passed and one failed, clocks: 2 of 14,673 register
+clock pins exceed the 60 ps slew limit at TT (71.5 ps at
+`u_broadcast.valid_pipe[5]`, 62.8 ps at `u_drain_seq.bands_drained[0]`),
+an open item in `signoff/pending`, and a pending row for the port skew,
+which passes, stood in the file that the run read and counted as a
+failure; the row has been removed since. Setup is +18.1 ps and hold
++5.9 ps, and the static drop 1.63% on VDD and 1.62% on VSS against the
+top's 1.7%, so the sum of both levels' drops, 1.89%, is within 2.5%.
+Flat timing through both levels passes setup (+7.7 ps) and misses hold
+at FF on one endpoint by less than 0.05 ps, and the skew through the
+hierarchy is 144.5 ps at SS and 109.5 ps at FF against 100. Every open
+item is listed in `signoff/pending`, and the runs are recorded in
+`runs/`.
 
 ## Targets and results
 
 Figures are sign-off's unless a script is named. Run numbers refer to
-`runs/runs.rst`; run 13 was built from commit 9376822 (RTL of 2937603), and
-run 20 rebuilt it with the same figures from commit 1039a24. Run 21 was
-built from commit 1d0bad4, and run 22 (both levels) from commit 2e7618d.
-Run 24's partition was built from commit 83b4179 and its top from commit
-484b72f, its first ECO with the stages of commit 2959d9f; run 25 is that
-top with the ECO stages of commit 5192137, run 26 adds the second ECO
-round of commit 87d693f, and run 28 the targeted third round of commit
-28e3689. Run 29 rebuilt the partition from run 24's sources and the top
-from commit 218840b through its detailed route, and run 31 rebuilt both
-from commit 7430ede (RTL of be670f4, the same netlists) with the same
-figures.
+`runs/runs.rst`. The partition's layout is run 24's (commit 83b4179),
+which runs 29 and 31 rebuilt with the same figures. The top's is run 32:
+run 31 built it from commit 7430ede (RTL of be670f4) through its
+detailed route, which equals run 29's, and the first three ECO rounds,
+and run 32 added the fourth and fifth rounds (commit c5f1f81) and the
+finish, views and sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,26 +52,27 @@ figures.
 | Partition rtl proof | pass | pass | runs 24, 29, 31 |
 | Partition idle standard-cell power | 15% of full load | 2.09% (0.034 of 1.636 mW) | runs 24, 29, 31, `scripts/idle_power.py` |
 | Flops behind clock gates, partition | 90% | 95.6% | runs 24, 29, 31, `scripts/gating_ratio.py` |
-| Flops behind clock gates, whole design | 90% | 99.6% | runs 24, 31, `scripts/gating_ratio.py` |
+| Flops behind clock gates, whole design | 90% | 99.6% | runs 24, 31, 32, `scripts/gating_ratio.py` |
 | Partition scan shift | 8 chains | 8 of 8 shift | runs 24, 29, 31, `scripts/scan_shift.py` |
 | Mutants, partition all/control | 85% / 70% | 90% / 90% | run 24 |
-| Coverage, top lines/branches | -- | 100% / 100% | CI |
+| Coverage, top lines/branches | -- | 100% / 100% | CI, run 32 |
 | Surfel interval at 6 multipliers | 12 cycles or less | 12.0 | bench `workload` |
-| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | pass; setup +20.0 ps at SS; hold +14.1 ps at SS, +14.0 ps at TT, +6.7 ps at FF | run 31, sign-off's slack check alone (`--only`) |
-| Top static drop | 1.7% (share of 2.5%) | 2.50% VDD, 2.41% VSS (open) | run 28 (previous RTL) |
-| Sum of both levels' drops | 2.5% | 2.76% VDD, 2.67% VSS (open) | run 28 (previous RTL), `scripts/ir_sum.py` |
-| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 28 (previous RTL); DRC, LVS, routing and equivalence clean in run 31 (`--only`) |
-| Top clock-pin slew at TT, port skew | 60 ps, 58.8 ps | 86.8 ps (11 pins over) and 62.3 ps (53 port registers over) (open) | run 31, sign-off's clocks check alone (`--only`) |
-| Top max slew, capacitance | Liberty's and 320 ps | pass | run 31, sign-off's electrical check alone (`--only`) |
-| Top global route | no overflow | 0 | runs 24, 29, 31 |
-| Top detailed route, before the ECO | no violations | 0 router violations (26,603 after the first iteration) | runs 29, 31 |
-| Top ECO routes | no violations | 0 router violations in each of the three rounds (2, 2 and 0 after their first route round's passes) | run 31 |
-| Top detailed route | no violations | 0 router violations (26,693 after the first iteration); ECO routes 0 (11,665, 4,819 and 329 after their first passes) | runs 24 to 28 |
-| Skew through the hierarchy | 100 ps | 142.1 ps at SS, 110.5 ps at FF (open) | run 31, `scripts/flat_timing.py` |
-| Flat setup and hold, both levels | 0 or more | setup +1.6 ps (SS); hold +12.7 ps (SS), -2.3 ps (FF, 6 endpoints, open) | run 31, `scripts/flat_timing.py` |
-| Top and die idle standard-cell power | 15% of full load | top 14.27%, die 7.46% | run 31, `scripts/idle_power.py` |
-| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 31, `scripts/scan_shift.py` |
-| No SLVT instance | none | none in the 24 netlists and databases built | run 31, `scripts/no_slvt.py` |
+| Top setup and hold, SS/TT/FF, 5% OCV | 0 or more | setup +18.1 ps at SS, +192.0 ps at TT, +287.2 ps at FF; hold +8.8 ps at SS, +13.5 ps at TT, +5.9 ps at FF | run 32 |
+| Top static drop | 1.7% (share of 2.5%) | 1.63% VDD, 1.62% VSS | run 32 |
+| Sum of both levels' drops | 2.5% | 1.890% VDD, 1.885% VSS | runs 31 and 32, `scripts/ir_sum.py` |
+| Top DRC, LVS, equivalence, rtl proof, crossings | clean | clean | run 32 |
+| Top clock-pin slew at TT | 60 ps | 71.5 ps, 2 of 14,673 pins over (open) | run 32 |
+| Top port-register clock skew | 58.8 ps | 57.1 ps at SS | run 32 |
+| Top max slew, capacitance | Liberty's and 320 ps | pass | run 32 |
+| Mutants, top all/control | 85% / 70% | 86.7% / 75.0% | run 32 |
+| Top global route | no overflow | 0 | runs 29, 31 |
+| Top detailed route | no violations | 0 router violations (26,603 after the first iteration) | runs 29, 31 |
+| Top ECO routes | no violations | 0 router violations after each of the five rounds | runs 31, 32 |
+| Skew through the hierarchy | 100 ps | 144.5 ps at SS, 109.5 ps at FF (open) | run 32, `scripts/flat_timing.py` |
+| Flat setup and hold, both levels | 0 or more | setup +7.7 ps (SS); hold +8.8 ps (SS), -0.0 ps (FF, one endpoint, open) | run 32, `scripts/flat_timing.py` |
+| Top and die idle standard-cell power | 15% of full load | top 14.71%, die 7.68% | run 32, `scripts/idle_power.py` |
+| Top scan shift | 68 chains | 68 of 68 shift (final netlist) | run 32, `scripts/scan_shift.py` |
+| No SLVT instance | none | none in the 28 netlists and databases built | run 32, `scripts/no_slvt.py` |
 | Partition cells | 24,000 estimate, 48,000 ceiling | 50,464 synthesized, 45,369 logic | run 22 |
 | Top's own cells | 18,000 estimate, 36,000 ceiling | 54,950 synthesized (run 29); 50,020 logic (run 15) | runs 15, 29 |
 
@@ -141,6 +121,7 @@ three seeds of random clock phases).
 | `make model` | the two Murphi models (outside CI, needs the Debian package rumur) |
 | `make place-tile`, `make place-top` | each level through placement |
 | `make gds-tile`, `make gds-top` | each level through its clock tree, routing, fill and GDS |
+| `make picture-top` | a picture of the finished top (`build/crux_ssr/final.png`) |
 | `make abstract-tile`, `make abstract-top` | each level's LEF and its Liberty at the slow, typical and fast corners |
 | `make sdc-tile`, `make sdc-top` | each level's SDC for the func and shift modes, read without the sign-off tools |
 | `make handoff` | every view of both levels that the chip receives (`doc/integration.rst`, section 1) |
@@ -164,11 +145,10 @@ and SLVT cells (`scripts/no_slvt.py`).
   may see the partitions' busy levels from before their own reset arrives.
   This was found by reasoning and is not tested: the bench's resets are
   40 ns long.
-- Nine of the top's drawn mutants survive on commit 218840b (`signoff run
-  --only lock,design,bench,mutants,coverage`, the CI check) and have no
-  test that catches them yet: 3, 4, 13 and 16 of the draw over all modules
-  (26 of 30 caught, 26 needed) and 92, 93, 103, 106 and 107 of the control
-  draw (15 of 20 caught, 14 needed); `mutants.csv` of that run names each
+- Nine of the top's drawn mutants survive on the current RTL (run 32's
+  sign-off) and have no test that catches them yet: 3, 4, 13 and 16 of the draw over all modules (26 of 30
+  caught, 26 needed) and 92, 93, 103, 106 and 107 of the control draw
+  (15 of 20 caught, 14 needed); the run's `mutants.csv` names each
   one's change. By reading the RTL only: 93 (`start` stuck at 1 as the
   capture enable of `reg_port`'s lines) changes an access only if the
   host changes `reg_addr`, `reg_write` or `reg_wdata` before `reg_ack`
@@ -188,61 +168,48 @@ and SLVT cells (`scripts/no_slvt.py`).
   beyond the top's outermost M7 straps over each partition, where bank
   0's SRAM and bank 3's register file stand and which are fed from one
   side, are not analysed.
-- The ECO's route holds every other net's wires as fixed metal, so the
-  nets that it reroutes come back longer than the repair's placement
-  estimates (run 24: up to 53% more capacitance on a rerouted net). The
-  ECO repairs with margins (20% slew and capacitance, 20 ps setup, 10 ps
-  hold), and sign-off still read three slew misses at SS after run 25 and
-  twelve after run 26; the targeted third round (run 28) moved the buffer
-  behind the twelve.
+- The ECO rounds' route holds every wire that it does not route as fixed
+  metal, so a rerouted net comes back longer than the repairs' placement
+  estimate (up to 53% more capacitance on one net in run 24's record).
+  The first two rounds repair with margins (20% slew and capacitance,
+  20 ps setup, 10 ps hold); only sign-off on the finished layout shows
+  whether they were enough.
 - The first ECO round times a net that its repairs split from the net's
-  old extraction. In run 25 the port net `surfel_data[81]` kept its whole
-  routed load after `wire4097` split it, and the hold repair read
-  +13.2 ps where sign-off then read -18.9 ps. The second round times such
-  nets from placement and mends hold with delay cells at the endpoints.
-  The first round is kept as run 25 made it, since the second starts
-  from its result.
-- Nets that the second round splits are timed from placement estimates,
-  which gave less wire delay than the extraction: two port nets read
-  about 17 ps less hold once split, and `net14`, split by `wire14`, passed
-  its estimate and read 353.9 ps of slew once routed (run 26).
-- The ECO route holds every wire it does not route as fixed metal, and
-  in the middle of the spine, where the setup engine's registers, its
+  old extraction, which can read hold too kindly (`surfel_data[81]` in
+  run 25: +13.2 ps to the repair, -18.9 ps at sign-off). The later rounds
+  time such nets from placement estimates, which give less wire delay
+  than the extraction (about 17 ps less hold on two split port nets in
+  run 26), and pad hold at the endpoints.
+- In the middle of the spine, where the setup engine's registers, its
   gated clocks' trees and the supply shapes under the M7 strap pairs
-  crowd, the first ECO round's route of run 31 left 17 violations after
-  seven passes and 2 after 21; a second round, in a new session, with
-  the 3 named nets and 12 nets within 0.3 um of the violations, ended
-  with none. Rounds that rerouted many neighbours, clock nets among them,
-  did not converge (17, 18, 78 over three rounds with 7 passes each).
-  The second ECO round's route also needed a second route round (2
-  violations left after 21 passes), and the third's ended clean in its
-  first. A later ECO that leaves violations in such an area may need
-  more.
+  crowd, the ECO route needs up to 21 router passes and a second round
+  in a new session to end clean; rounds that reroute many neighbours,
+  clock nets among them, did not converge (run 31's record).
 - The partitions' timing views carry no slew limit on their pins. The
-  top's SDC sets the cells' own 320 ps limit on the whole design, so
-  repair buffers the broadcast nets into them: at run 29's placement no
-  partition input pin is over it apart from the 16 held by case analysis
-  (`scan_en`, `test_mode`), which the clock-tree stage repairs. Run 28's
-  routed layout had 523 over, up to 1,035 ps; the current top's route
-  (runs 29 and 31) has one, `u_tile_4/scan_in[0]` at 439.3 ps at SS,
-  for the ECO's repair to mend.
-- CI took 4,506 s on its last landing, against an aim of 20 minutes.
+  top's SDC sets the cells' own 320 ps limit on the whole design, and the
+  repair buffers the broadcast nets into them.
+- CI took 1,838 s on its last landing, against an aim of 20 minutes.
 - The flow's own reports read the top's SDC after placement estimates, so
   their port budgets start from another reference register than
-  sign-off's (run 24's ECO: -17.4 ps of setup in the flow's report, -6.1
-  ps in flat timing; run 25's ECO: -24.3 ps of hold in the flow's report,
-  -18.9 ps at sign-off; runs 26 and 28: -2.1 ps of setup and -0.7 ps of
-  hold in the flow's report, both passing at sign-off).
+  sign-off's, and their slack can differ from sign-off's (by 11.3 ps of
+  setup in run 24's record and 5.4 ps of hold in run 25's).
 - Synthesis merges the eight tile_rst_n registers of the top into one, which
   then drives the resets of all eight partitions across the die.
-- In the current top's route (runs 29 and 31), before its ECO, 17
-  register clock pins read over the clocks check's 60 ps at TT (up to
-  83.9 ps), 16 of them on two leaf nets that the latency balancing's last
-  buffer (BUFx8, RVT) drives with 16 registers each. The first ECO round
-  sizes such buffers; two of them reach BUFx24 with their pins still at
-  68.1 and 76.0 ps at SS, so on those nets the wire sets the slew. On the
-  finished top (run 31) sign-off's clocks check reads 11 pins over 60 ps
-  at TT, up to 86.8 ps at `u_drain_seq.bands_drained[0]`.
+- The fourth ECO round splits a clock leaf into two halves by count along
+  its longer side. A register far from the rest of its leaf stays on a
+  half whose driver stands at the others' centre: on the finished top
+  (run 32) `u_broadcast.valid_pipe[5]`, 78 um from its three
+  neighbours, reads 71.5 ps of clock-pin slew at TT and
+  `u_drain_seq.bands_drained[0]`, 87 um from its seven, 62.8 ps,
+  against 60.
+- The fourth ECO round times the nets that it changes from placement
+  estimates: it read hold at +2.3 ps or more, and on its routed
+  extraction the fifth round read -27.7 ps (`surfel_valid` to
+  `u_ingress.hold_new_q`) and padded it and eight more endpoints.
+- The fourth round pads the partition inputs that the flat timing named
+  when it was written (six of `u_tile_3`); a seventh,
+  `u_tile_3/u_ingress.data[118]`, now misses hold at FF by less than
+  0.05 ps in the flat timing.
 - The register port's handshake registers have no reset, so they start
   idle only if `reg_req` is low through the first reset after power-up
   (interface section 5). The four-state reset check holds it low, and no
@@ -268,12 +235,22 @@ and SLVT cells (`scripts/no_slvt.py`).
 
 ## ECO rounds
 
-The top finishes after three ECO rounds on its routed database
-(`make eco-top` to `make eco3-route-top`, `flow/stages/eco.tcl` and
-`flow/crux_ssr/eco.tcl`). The named changes that runs 25 to 28 made on
-run 24's layout, two register clock pins moved to other leaves and two
+The top finishes after five ECO rounds on its routed database (`make
+eco-top` to `make eco5-route-top`), each routed with every other wire held
+(`flow/stages/eco_route.tcl`). The first, second, third and fifth run
+`flow/stages/eco.tcl` with `flow/crux_ssr/eco.tcl`: the first two repair
+slew, setup and hold with OpenROAD's repairs, the third and fifth are
+targeted (drivers moved to their loads, delay cells at hold endpoints).
+The fourth, `flow/stages/eco_targets.tcl` with
+`flow/crux_ssr/eco_targets.tcl`, makes the repairs that only sign-off's
+reports and the flat timing show, each named there with its reason:
+clock leaves split in two behind drivers of their own, one cell of a
+clock path resized,
+hold pads made smaller where that cell costs setup, and delay cells at
+six partition inputs. The named changes that runs 25 to 28 made on run
+24's layout, two register clock pins moved to other leaves and two
 repeaters on `u_broadcast.splat_data[885]`, are not part of the build for
-run 29's layout. They stay in `flow/trials/eco_run28/named.tcl` and run
+the current layout. They stay in `flow/trials/eco_run28/named.tcl` and run
 with the flow of commit 8f1291d.
 
 ## RTL freeze
