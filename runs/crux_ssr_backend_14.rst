@@ -258,6 +258,13 @@ control draw, the same nine survivors as on commit 218840b (3, 4, 13,
 16, 92, 93, 103, 106 and 107); coverage 100% of lines and branches.
 The figures went to ``runs/signoff.csv``.
 
+With the row removed, sign-off's clocks check run alone (``--only clocks
+-j 8 --out build/signoff/clocks_run32``, 1,524 s, no sign-off) read::
+
+    OPEN  clocks       14 of 16 items passed, 1524 s
+            fail slew/func/TT: 71.512 ps (at most 60), u_broadcast.valid_pipe[5]$_SDFF_PN0_/CLK; 2 of 14673 pins over [open: ...]
+            fail slew/shift/TT: 71.512 ps (at most 60), u_broadcast.valid_pipe[5]$_SDFF_PN0_/CLK; 2 of 14673 pins over [open: ...]
+
 ``scripts/ir_sum.py`` on the partition's recorded report (run 31) and
 this one::
 
