@@ -75,8 +75,8 @@ The status of each covering test or run on the current RTL is given below.
 Bench results are from ``signoff run --only bench`` and ``scripts/run_bench.sh``
 with all twelve runs passing. Model results are from ``make model``.
 The top's layout figures are those of run 32, the finished top of the
-current RTL, and its full recorded sign-off (SIGNOFF FAIL on the clocks
-check alone, ``runs/crux_ssr_backend_14.rst``).
+current RTL, and its full recorded sign-off (SIGNOFF OPEN, with the
+clocks check open, ``runs/crux_ssr_backend_14.rst``).
 
 ====  ================================================================================
 ID    Status

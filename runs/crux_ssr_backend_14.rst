@@ -265,6 +265,15 @@ With the row removed, sign-off's clocks check run alone (``--only clocks
             fail slew/func/TT: 71.512 ps (at most 60), u_broadcast.valid_pipe[5]$_SDFF_PN0_/CLK; 2 of 14673 pins over [open: ...]
             fail slew/shift/TT: 71.512 ps (at most 60), u_broadcast.valid_pipe[5]$_SDFF_PN0_/CLK; 2 of 14673 pins over [open: ...]
 
+The full recorded sign-off then ran again on the same layout with the
+corrected file (``-j 12 --record``, 4,456 s). Every check and figure was
+as before, and it ended::
+
+    OPEN  clocks       14 of 16 items passed, 3554 s
+    SIGNOFF OPEN crux_ssr (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures it wrote to ``runs/signoff.csv`` are those of the first run.
+
 ``scripts/ir_sum.py`` on the partition's recorded report (run 31) and
 this one::
 

@@ -177,7 +177,7 @@ layout's, with every split leaf in cascade (commit 2a4b9e2), which was
 not signed off; the other rows are the layout of commit c5f1f81: the two
 ECO rows are the flow's own figures on each round's changes, the
 finish row the flow's report on the finished layout, and the sign-off
-row the full recorded run on it (SIGNOFF FAIL on the clocks check alone).
+row the full recorded run on it (SIGNOFF OPEN, the clocks check open).
 
 Cell areas leave out the macros. The partition's core is 200.88 x 100.44 um
 with 3,933 um2 of macros, and the top's core holds the eight partitions.
